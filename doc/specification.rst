@@ -1,0 +1,244 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : block specification, pipeline and hazards
+.. ----------------------------------------------------------------------------
+
+=========================
+Ljutomer-RXD Specification
+=========================
+
+1 Design
+========
+
+Ljutomer-RXD is the XRC receive dispatcher of an 800G RDMA NIC, and the NIC's
+only dispatcher, serving both 400G ports. It is one flat ASAP7 block, ``rxd``,
+on ``core_clk`` at 1.1 GHz (0.909 ns) at SS, 0.63 V and 100 C, with a register
+ring on ``ring_clk`` at 125 MHz, asynchronous to ``core_clk``.
+
+Two header lanes enter on the west edge, one header each per cycle with no
+backpressure. Each header is steered by its target QP number to one of N
+context pipes, where it is checked against its target context and its SRQ
+context. The message unit then takes the final decision for both lanes,
+allocates and frees message identifiers, and tracks the byte offset of each
+open message. Every header leaves exactly 12 cycles after it entered, as a
+dispatch result on the east edge or a defer on the west edge. A message that
+finishes sends a completion through the completion router to the east edge.
+Ports, word formats, registers and every outcome are defined in the
+Ljutomer-RXD Interface, which this document does not repeat.
+
+The pipe count N (parameter ``PIPES``) is the sizing parameter. It is
+accepted from 2 to 6 and is set to the value whose synthesised block comes
+nearest 80,000 cells. With evenly spread QPNs and single-packet messages the
+only defers are lane collisions, which take lane 1 with probability 1/N, so
+the block sustains 2 - 1/N headers per cycle: 1.75 at N = 4 and 1.5 at
+N = 2, against the 1.08 headers per cycle (1.19 G packets/s) of the two
+ports.
+
+2 Units
+=======
+
+The RTL has one module per file. The units are listed below with their
+instance names in ``rxd``.
+
+==================  ====================  ===================================================
+Module              Instance              Function
+==================  ====================  ===================================================
+``rxd_steer``       ``u_steer``           input registers, pipe select, lane collision,
+                                          update slot, transport to the pipes
+``rxd_pipe``        ``g_pipe[i].u_pipe``  target-context read-modify-write, SRQ lookup,
+                                          SEC-DED, forwarding, checks, write buffer
+``rxd_msg``         ``u_msg``             final decision, identifier allocator, credits,
+                                          message-context read-modify-write, result words
+``rxd_return``      ``u_return``          lane-indexed transport to the east and west edges
+``rxd_cpl``         ``u_cpl``             completion queue and two-slot output beats
+``rxd_upd``         ``u_upd``             update register and slot request
+``rxd_ring``        ``u_ring``            ring node, registers, handshake to ``core_clk``
+``rxd_init``        ``u_init``            reset synchronisation and initialisation sweep
+``rxd_secded_*``    in the units          SEC-DED encoders and decoders
+``rxd_sram_*``      in the units          SRAM macro wrappers
+``rxd_clock_gate``  in the units          ICG wrapper, test enable on ``scan_en``
+``rxd_sync``        in the units          two-stage synchroniser
+==================  ====================  ===================================================
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+A header presented in cycle *t* is in stage *k* in cycle *t* + *k*, and its
+result or defer is on the port in cycle *t* + 12. Stage 12 is the output
+register. The stages are listed below.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+1      West input registers. Pipe, local index, bank and row from the qpn.
+2      Lane collision, update slot, transport of the header to its pipe.
+3      Write-buffer reservation, compare against the buffer and stages 4 to 8,
+       macro address, copy of a buffer hit.
+4      Target-context and SRQ macro read. Capture from stage 8.
+5      Raw words registered beside the macros, syndromes. Capture from stage 8.
+6      Correction, forwarding mux, checks (codes 5 to 8), new target context,
+       message bank. Capture from stage 8.
+7      Transport to the message unit, final decision of both lanes (codes 4
+       and 9 to 12), identifier grant, credit, identifier free.
+8      Decision back to the pipes, target-context write-back into the buffer.
+       Message-context read for middle and last packets.
+9      Message-context word registered, syndrome.
+10     Correction, forwarding, offset and remaining length, result and
+       completion words, message-context write-back into its buffer.
+11     Transport to the east and west edges, completion into its queue.
+12     Output registers.
+=====  ======================================================================
+
+3.2 Target-context forwarding
+-----------------------------
+
+A header takes the freshest context of its qpn from one of four places. The
+rule keeps the context seen by every header equal to the one it would see if
+the headers were processed one at a time, except where DEP applies.
+
+- At stage 3 the header compares its qpn with the write buffer and with the
+  live headers in stages 4 to 8 of its pipe. A buffer hit is copied into the
+  header's own register in that cycle, so that a drain or a reuse of the
+  entry afterwards cannot change it. Any hit means the bank is not read.
+- At stages 3 to 6, whenever the header in stage 8 has the same qpn, its
+  outgoing context is captured. That context is the new one if the stage 8
+  header was accepted, and the context it started from if it was deferred.
+- At stage 6, a live header of the same qpn in stage 7 (one cycle ahead) gives
+  its new context directly. This is the only speculative source, because
+  that header has not been decided yet. Its outcome is known at the next
+  decision, where DEP defers the later header if the earlier one failed.
+- Otherwise the corrected macro word is used.
+
+A context handed on by forwarding keeps a flag for an uncorrectable error
+found in the word it came from.
+
+When a first packet is accepted at stage 7, its identifier is granted in the
+same cycle. A header of the same qpn one cycle behind it took its context
+before the grant, so the message unit keeps the two decisions of the previous
+cycle (qpn, outcome, granted identifier, and the open state and identifier
+that the header started from) and gives the later header the granted
+identifier. The same record gives a target-context update the open state and
+identifier of the context that it replaces when the header ahead of it was
+deferred speculatively.
+
+3.3 Message-context forwarding
+------------------------------
+
+The message unit forwards by identifier in the same way, four stages later:
+a middle or last packet reads its bank at stage 8 and uses the word written
+by the latest earlier packet of its message, from the buffer or from stages
+10 and 11, in place of the macro word. Since every message-context packet
+was accepted at stage 7, none of these sources is speculative.
+
+3.4 Final decision
+------------------
+
+The decision of both lanes is taken in one place, at stage 7, before any
+target-context write-back, message-context write-back, identifier grant or
+credit takes effect. Nothing after stage 7 defers a header. A message-context
+read that finds an uncorrectable error at stage 9 is not a defer: it marks
+the message failed (Interface, section 5.1).
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+All macros are kit SRAMs behind the wrappers ``rxd_sram_256x128`` and
+``rxd_sram_256x64``. The count for N pipes is N x ceil(16/N) + 4N + 4, which
+is 28 at N = 2, 36 at N = 4 and 46 at N = 6.
+
+==================  ================  =====================  ==========  ======================
+Store               Macro             Count                  Word        Index
+==================  ================  =====================  ==========  ======================
+Target contexts     fakeram_256x128   ceil(4096/N/256) each  120 + 8     local index of the qpn
+SRQ copies          fakeram_256x64    4 each                 56 + 8      srqn
+Message contexts    fakeram_256x128   4 shared               120 + 8     message identifier
+==================  ================  =====================  ==========  ======================
+
+In a pipe, a target context's bank is its local index modulo the bank count,
+and its row is the local index divided by the bank count. An SRQ context's
+bank is srqn bits 1:0 and its row srqn bits 9:2. A message context's bank is
+the identifier's bits 1:0 and its row bits 9:2.
+
+The kit's SRAM Liberty is typical only, so every timing and power figure that
+rests on it is an estimate. The kit's behavioural model ORs each write into
+the old word, so the project's own model of each macro, with the LEF's pins
+and a plain overwrite, is used in every simulation and named as the macro's
+model in sign-off.
+
+4.2 SEC-DED
+-----------
+
+Each word is stored as a code word of data bits and 8 check bits, with the
+data in the low bits. The code is a Hsiao code: every check-bit column has
+odd weight, so the all-zero word is a valid code word, single errors are
+corrected and double errors are detected. The syndrome is computed one stage
+after the read and the correction one stage later, because syndrome,
+correction and the forwarding mux of a 128-bit word do not fit one cycle.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The table below lists the clocks of each mode.
+
+=========  ==========  ========  ==============================================
+Clock      Mode        Period    Use
+=========  ==========  ========  ==============================================
+core_clk   func        0.909 ns  every unit but the ring node
+ring_clk   func        8.0 ns    ring node and ring registers
+core_clk   shift       10 ns     scan shift of the core chains
+ring_clk   shift       10 ns     scan shift of the ring chains
+=========  ==========  ========  ==============================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold. Clock gates are ICG cells
+behind ``rxd_clock_gate``, with the test enable tied to ``scan_en``.
+
+5.2 Crossings
+-------------
+
+The only crossings are the ring handshake, the core's reset and sweep state
+into the ring domain, and the two resets. Data crosses held stable under a
+request and acknowledge pair of two-stage synchronisers. Each crossing path
+is bounded by a maximum delay of one ``core_clk`` period.
+
+5.3 Resets
+----------
+
+Each reset is asynchronous at its pin, synchronised in its own domain and
+applied synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. The behaviour of each reset alone is given in the Interface, section 9.
+
+5.4 Modes
+---------
+
+In ``func`` mode ``scan_en`` is low. In ``shift`` mode ``scan_en`` is high,
+both clocks run at 10 ns, and the 16 scan chains shift. Chains never mix
+clocks, so no lockup latch is needed.
+
+6 Design decisions
+==================
+
+The protocol and pipeline rules were model-checked before the context RTL was
+written. The decisions that this took are listed below.
+
+==================================================  ==============================================
+Question                                            Decision
+==================================================  ==============================================
+Later header forwarded from a header that is then   DEP defer of the later header, decided at
+deferred at stage 7                                 stage 7 from the previous cycle's record
+Middle packet one cycle behind its first packet     Takes the identifier granted the cycle before
+Packet kind against the open state                  STATE defer for a mismatch, so a stream can
+                                                    never reach another stream's message
+Freed identifier when its bank queue is full        Marked free in the map for the search
+Uncorrectable message-context word                  Message marked failed, identifier kept until
+                                                    the last packet, which holds a credit
+Update over a context with an open message          The identifier is freed at stage 7
+Update waiting behind headers to one pipe           At most 8 cycles, then the header is deferred
+==================================================  ==============================================
