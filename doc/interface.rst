@@ -72,8 +72,10 @@ Port                    Dir    Width  Clock       Function
 Headers, results and defers are valid-only streams. The completion and update
 ports are valid/ready: a beat or an update is transferred in a cycle in which
 both valid and ready are high. ``cpl_valid`` and ``cpl_data`` hold their value
-until the beat is taken. ``upd_ready`` is a registered output, so an update
-offered while ``upd_ready`` is low waits. Ring flits are valid-only.
+until the beat is taken. ``upd_ready`` is high for one cycle at a time, at
+most every second cycle, so that the transfer is seen through the pin
+register before ready can rise again. An update offered while ``upd_ready``
+is low waits. Ring flits are valid-only.
 
 3 Word formats
 ==============
@@ -166,7 +168,7 @@ the copy in every pipe.
 Field         Bits    Meaning
 ============  ======  ==============================================
 op            1:0     0 target context, 1 SRQ context, 2 and 3 no effect
-index         13:2    qpn for op 0, srqn in bits 11:2 for op 1
+index         13:2    qpn for op 0, srqn in word bits 11:2 for op 1
 valid         14      the context is in use
 domain        30:15   XRC domain
 epsn          54:31   expected PSN (op 0)
@@ -363,10 +365,11 @@ Headers during reset and the sweep                     INIT; no result, defer or
 
 Completions leave in the order in which their headers were accepted, lane 0
 before lane 1 within a cycle. The completion of a header presented in cycle
-*t* enters the completion queue at the end of cycle *t* + 12. The output beat
-register loads in every cycle in which it is empty or ``cpl_ready`` is high:
-it takes the two oldest slots of the queue, or one, or none. So with
-``cpl_ready`` high a completion can be on the port from cycle *t* + 13.
+*t* can be on the port from cycle *t* + 13. The output beat register loads at
+the end of every cycle in which it is empty or ``cpl_ready`` is high, and
+takes the two oldest waiting completions, or one, or none. A completion of
+cycle *t* is waiting from cycle *t* + 12 on. While ``cpl_valid`` is low, both
+slot valid bits are 0 and the other bits of ``cpl_data`` are not specified.
 
 7 Context updates
 =================
@@ -374,7 +377,8 @@ it takes the two oldest slots of the queue, or one, or none. So with
 An update is taken into the update register in a cycle *a* in which
 ``upd_valid`` and ``upd_ready`` are high. ``upd_ready`` then stays low until
 the update has passed the pipes, and rises 16 cycles after its slot cycle at
-the latest. Updates of op 2 and 3 are taken and dropped.
+the latest. Updates of op 2 and 3 are taken and dropped, and are not
+counted.
 
 The update is placed between two header cycles. It is first considered
 against the headers presented in cycle *a* + 2, and takes the slot of the
@@ -470,8 +474,8 @@ macro, but it inherits an uncorrectable error that the earlier header found.
 ==========================
 
 Each reset is synchronised in its own domain and applied synchronously. The
-core is in reset from 2 to 4 ``core_clk`` cycles after ``core_rst_n`` falls
-until 2 to 4 cycles after it rises.
+core is in reset from 3 to 5 ``core_clk`` cycles after ``core_rst_n`` falls
+until 3 to 5 cycles after it rises.
 
 While the core is in reset, headers are ignored and produce no defer,
 ``upd_ready`` is low, and ``res*_valid``, ``dfr*_valid`` and ``cpl_valid`` are
@@ -501,9 +505,9 @@ status error.
 10.1 Node behaviour
 -------------------
 
-The node forwards every flit to ``ring_out`` one ``ring_clk`` cycle later,
-except a request whose node field equals the parameter ``RING_NODE`` (0 by
-default). The node takes such a request and sends an empty slot in its place.
+The node forwards every flit to ``ring_out`` two ``ring_clk`` cycles later,
+through its pin registers, except a request whose node field equals the
+parameter ``RING_NODE`` (0 by default). The node takes such a request and sends an empty slot in its place.
 When the access is done, the node sends the response, with the request's
 address and node, in the first cycle in which it would otherwise send an
 empty slot. A request for this node that arrives while another is in progress
@@ -512,13 +516,23 @@ is turned in place into a response with status busy.
 Registers in the ring domain answer within 4 ``ring_clk`` cycles. Core
 registers are reached through a request and acknowledge handshake and answer
 within 16 ``ring_clk`` cycles. An address that holds no register answers with
-status error. Writes to read-only registers are ignored and answer done.
+status error. Writes to read-only registers are ignored and answer done. A
+response carries the read data for a read, and the request's data field
+otherwise. A busy response is the request itself with response set and
+status busy.
 
 10.2 Registers
 --------------
 
 All registers are 32 bits wide. Counters wrap, and a write loads the written
-value.
+value, so events in the cycle of the write are lost. Headers are counted when
+their result or defer leaves, and completion slots when their beat is taken,
+and each count reaches its register within 4 ``core_clk`` cycles.
+``ECC_ALARM`` sets when counted errors carry ``ECC_CORRECTED`` from below
+``ECC_THRESHOLD`` to or above it. Writing the count or the threshold never
+sets it, and a set wins over a clear in the same cycle. The two ``STATUS``
+bits are synchronised apart, so a read during a change of state can show a
+combination that the core never had.
 
 =======  ======================  ======  ======  ============================================
 Address  Name                    Domain  Access  Function
@@ -541,11 +555,14 @@ Address  Name                    Domain  Access  Function
 --------------------
 
 ``ECC_INJECT`` bits 1:0 select the store (0 target contexts, 1 SRQ contexts,
-2 message contexts), bit 2 selects a double-bit error (0 single), and bit 3
-arms the injection. The next macro write of the selected store inverts code
-word bit 0, and bit 1 too for a double-bit error, and the block then clears
-bit 3. For SRQ contexts every pipe's copy is written with the error. With
-traffic running, which word takes the error is free.
+2 message contexts, 3 none), bit 2 selects a double-bit error (0 single), and
+bit 3 arms the injection. Exactly one write of the selected store after the
+arming inverts code word bit 0, and bit 1 too for a double-bit error, and the
+block then clears bit 3. For target contexts this is the first write-back
+decided after the arming, for message contexts the next message-context
+write, and for SRQ contexts the next SRQ update, whose copy in every pipe is
+written with the error. In an idle block it is the next write of the store.
+With traffic running, which word takes the error is free.
 
 Errors are counted as section 8.5 states. A correctable error is corrected
 in the header's use of the word, and the word is corrected in the macro by
