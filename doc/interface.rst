@@ -398,8 +398,11 @@ headers presented in *t* or later (and not displaced) see the new one.
 A target-context update writes valid, domain, epsn and key, and sets open and
 msg to 0. If the context that it replaces had an open message, that
 message's identifier is freed. If the replaced word reads back with an
-uncorrectable error, no identifier is freed and the error is counted. An SRQ
-update writes the SRQ context in every pipe.
+uncorrectable error, no identifier is freed and the error is counted. An
+identifier held by that word stays in use until the next core reset, so each
+such update can take one identifier out of service. An SRQ update writes the
+SRQ context in every pipe, in its own stage 4 in place of the read that a
+header in its slot would make, so headers behind it read the new word.
 
 8 Resources
 ===========

@@ -76,7 +76,8 @@ Stage  Work
 2      Lane collision, update slot, transport of the header to its pipe.
 3      Write-buffer reservation, compare against the buffer and stages 4 to 8,
        macro address, copy of a buffer hit.
-4      Target-context and SRQ macro read. Capture from stage 8.
+4      Target-context and SRQ macro read, or the SRQ write of an SRQ update.
+       Capture from stage 8.
 5      Raw words registered beside the macros, syndromes. Capture from stage 8.
 6      Correction, forwarding mux, checks (codes 5 to 8), new target context,
        message bank. Capture from stage 8.
@@ -111,17 +112,32 @@ the headers were processed one at a time, except where DEP applies.
   decision, where DEP defers the later header if the earlier one failed.
 - Otherwise the corrected macro word is used.
 
-A context handed on by forwarding keeps a flag for an uncorrectable error
-found in the word it came from.
+When two sources hold the qpn, the younger header wins: at stage 6 the
+stage-7 bypass over the capture from stage 8, and at stage 3 the capture from
+stage 8 over the buffer copy. A later capture replaces an earlier one. Only
+live headers and updates are compared and forward (Interface, section 8.1),
+and a header deferred at stage 6 hands on the context it started from. A
+context handed on by forwarding keeps a flag for an uncorrectable error found
+in the word it came from.
 
-When a first packet is accepted at stage 7, its identifier is granted in the
-same cycle. A header of the same qpn one cycle behind it took its context
-before the grant, so the message unit keeps the two decisions of the previous
-cycle (qpn, outcome, granted identifier, and the open state and identifier
-that the header started from) and gives the later header the granted
-identifier. The same record gives a target-context update the open state and
-identifier of the context that it replaces when the header ahead of it was
-deferred speculatively.
+A header or update that took its context from the stage-7 bypass is corrected
+one cycle later, when the header it took it from has been decided. On its way
+into stage 8 it takes the context again from the stage-8 header: the new
+context with the granted identifier if that header was accepted, else the
+context that header started from. What it hands on from stage 8 is this
+corrected context.
+
+The message unit makes the same correction at stage 7 from its record of the
+previous cycle's decisions: qpn, outcome, granted identifier, new open state
+and identifier, and the corrected open state and identifier that each header
+started from. A header or update at stage 7 whose qpn matches a live entry of
+the record takes its starting open state and identifier from it. After an
+accepted header this is the entry's new state, which hands the granted
+identifier to a middle packet one cycle behind its first packet. After a
+header deferred with codes 5 to 8 it is the entry's corrected starting
+state. After a header deferred speculatively (above code 8 after passing the
+pipe's checks, or with DEP) a header is deferred DEP, and an update frees the
+identifier of the entry's corrected starting state.
 
 3.3 Message-context forwarding
 ------------------------------
@@ -225,20 +241,37 @@ clocks, so no lockup latch is needed.
 6 Design decisions
 ==================
 
-The protocol and pipeline rules were model-checked before the context RTL was
-written. The decisions that this took are listed below.
+The protocol and the pipeline were model-checked in Murphi before the context
+RTL was written (``make model``). The decisions that this took are listed
+below.
 
 ==================================================  ==============================================
 Question                                            Decision
 ==================================================  ==============================================
-Later header forwarded from a header that is then   DEP defer of the later header, decided at
-deferred at stage 7                                 stage 7 from the previous cycle's record
-Middle packet one cycle behind its first packet     Takes the identifier granted the cycle before
+Later header or update forwarded from a header      DEP defer of a header, from the previous
+that is then deferred at stage 7                    cycle's record. Its context is taken again
+                                                    from stage 8 on the way into stage 8.
+Header or update one cycle behind a first packet    Takes the granted identifier from the record
+Forwarding sources that hold the same qpn           The younger header wins
 Packet kind against the open state                  STATE defer for a mismatch, so a stream can
                                                     never reach another stream's message
 Freed identifier when its bank queue is full        Marked free in the map for the search
 Uncorrectable message-context word                  Message marked failed, identifier kept until
                                                     the last packet, which holds a credit
 Update over a context with an open message          The identifier is freed at stage 7
+Uncorrectable target context with an open           Identifier out of service until core reset
+message, replaced by an update
+SRQ update racing headers                           Written at its own stage 4, not forwarded
 Update waiting behind headers to one pipe           At most 8 cycles, then the header is deferred
 ==================================================  ==============================================
+
+The message model has 2 QPs, 2 banks of 2 identifiers, queues of depth 1 and
+2 credits. It takes the target context as if headers were processed one at a
+time, and leaves out PSNs, message-context forwarding, MCWBUF, SRQ updates and
+resets. The pipe model has one pipe with 2 banks and 3 qpns, a write buffer of
+3 entries, one identifier value and an update wait of 1 cycle, and takes codes
+9 to 12 as free choices. It leaves out the other lane and pipes, chains of
+more than two live headers, a full write buffer, which a buffer of 3 entries
+cannot reach, and everything after stage 8. Each model runs in under five
+minutes. Every counterexample that the models found is replayed as a
+testbench case.
