@@ -414,11 +414,13 @@ Each pipe has a write buffer of 8 entries for target-context write-backs. The
 rules below are exact, because they decide WBUF.
 
 - Live header: a header in the pipe that no code from 1 to 3 deferred. A
-  target-context update in the pipe is live too.
+  target-context update in the pipe is live too, for the compares and the
+  reads below.
 - Reservation: a live header holds one reservation from stage 3 until it
-  leaves stage 8. A header at stage 3 in cycle *c* is deferred WBUF when the
-  entries in use at the start of *c* plus the reservations of the live
-  headers in stages 4 to 8 in cycle *c* come to 7 or more. A target-context
+  leaves stage 8, and an update holds none. A header at stage 3 in cycle *c*
+  is deferred WBUF when the entries in use at the start of *c* plus the
+  reservations of the live headers in stages 4 to 8 in cycle *c* come to 7 or
+  more. A target-context
   update is never deferred, and only one is in a pipe at a time, so it always
   finds the eighth entry.
 - Read: a live header at stage 3 in cycle *c* that matches, by qpn, an entry
