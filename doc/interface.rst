@@ -18,7 +18,7 @@ messages leave as completion slots on the east edge. Context updates enter on
 the north edge, and the register ring passes the south edge on ``ring_clk``.
 
 Every value in this document is given for the sizing parameter ``PIPES``
-(N), which is 4 in the delivered block. Bit fields are given as ``[msb:lsb]``.
+(N), which is 3 in the delivered block. Bit fields are given as ``[msb:lsb]``.
 A field marked reserved is driven as zero on an output and ignored on an
 input.
 
@@ -437,14 +437,26 @@ rules below are exact, because they decide WBUF.
 8.2 Message-context write buffer
 --------------------------------
 
-The message unit has a write buffer of 8 entries. An accepted first or middle
-packet reserves an entry at stage 7. A first or middle packet at stage 7 finds
-no free entry, and is deferred MCWBUF, when the entries in use or reserved at
-the start of the cycle, plus one for an accepted lane 0 in the same cycle,
-come to 8. The write enters the buffer at the end of stage 10 and is free
-again once drained. Middle and last packets read their bank at stage 8. In
-each cycle, each bank that is not read writes its oldest entry into the
-macro.
+The message unit has a write buffer of 8 entries. The rules below are exact,
+because they decide MCWBUF.
+
+- Reservation: an accepted first or middle packet reserves an entry at stage
+  7, and holds it until its write drains. A first or middle packet at stage 7
+  is deferred MCWBUF when the entries in use or reserved at the start of the
+  cycle, plus one for an accepted lane 0 in the same cycle, come to 8.
+- Read: a middle or last packet accepted at stage 7 in cycle *c* does not read
+  its bank when its identifier matches an entry in use at the start of *c*,
+  or an accepted first or middle packet in stage 8 or 9 in cycle *c*. It then
+  takes the word from there. Any other accepted middle or last packet reads
+  its bank at stage 8.
+- Write: the write of a first or middle packet enters the buffer at the end
+  of stage 10. If an entry of the same identifier is in use, its data is
+  replaced and the new reservation is released.
+- Drain: in each cycle, each bank that is not read writes its oldest entry
+  into the macro, and that entry is free from the next cycle.
+
+So the packets of one message that follow each other in consecutive cycles
+read the bank once, and the buffer drains behind them.
 
 8.3 Message identifiers
 -----------------------

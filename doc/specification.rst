@@ -27,11 +27,23 @@ Ljutomer-RXD Interface, which this document does not repeat.
 
 The pipe count N (parameter ``PIPES``) is the sizing parameter. It is
 accepted from 2 to 6 and is set to the value whose synthesised block comes
-nearest 80,000 cells. With evenly spread QPNs and single-packet messages the
-only defers are lane collisions, which take lane 1 with probability 1/N, so
-the block sustains 2 - 1/N headers per cycle: 1.75 at N = 4 and 1.5 at
-N = 2, against the 1.08 headers per cycle (1.19 G packets/s) of the two
-ports.
+nearest 80,000 cells. The first synthesis of the whole RTL gave the counts
+below, so the delivered block has N = 3, with 34 macros.
+
+=====  ======  =========  ======
+N      Cells   Registers  Macros
+=====  ======  =========  ======
+2      73,388  19,897     28
+3      83,719  22,546     34
+4      89,129  24,712     36
+5      101,301 27,583     44
+6      106,079 29,770     46
+=====  ======  =========  ======
+
+With evenly spread QPNs and single-packet messages the only defers are lane
+collisions, which take lane 1 with probability 1/N, so the block sustains
+2 - 1/N headers per cycle: 1.67 at N = 3 and 1.5 at N = 2, against the 1.08
+headers per cycle (1.19 G packets/s) of the two ports.
 
 2 Units
 =======

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rxd #(
-    parameter PIPES     = 4,
+    parameter PIPES     = 3,
     parameter RING_NODE = 0
 ) (
     // west: headers in, defers out
