@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# common.tcl : design loading and reports shared by every stage
+# ----------------------------------------------------------------------------
+
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+
+set_thread_count $threads
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir/reports
+
+# Hook scripts that a tool needs of its own, kept with the tool's files
+proc hook {name} {
+    if {![info exists ::env(HOOKS)]} return
+    set file $::env(HOOKS)/$name.tcl
+    if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+
+proc read_kit {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# Constraints, wire values and barred cells, after each load
+proc read_constraints {} {
+    read_sdc constraints/func.sdc
+    source $::kit_dir/setRC.tcl
+    set_dont_use $::layout_dont_use
+    hook constraints
+}
+
+proc load_stage {from} {
+    read_kit
+    read_db $from
+    read_constraints
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+proc std_cell_area {} {
+    set area 0.0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+# Figures that every stage reports, one per line in figures.txt
+proc report_stage {name} {
+    set reports $::stage_dir/reports
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.rpt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+    report_design_area > $reports/area.rpt
+
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set used 0.0
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+
+    set lines [list \
+        "stage          $name" \
+        "wns_ps         [format %.1f [sta::worst_slack -max]]" \
+        "tns_ps         [format %.1f [sta::total_negative_slack -max]]" \
+        "hold_wns_ps    [format %.1f [sta::worst_slack -min]]" \
+        "cells          $cells" \
+        "cell_area_um2  [format %.1f [std_cell_area]]" \
+        "core_area_um2  [format %.1f $core_area]" \
+        "utilisation    [format %.3f [expr {$used / $core_area}]]" \
+        "slvt_pct       [format %.2f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]"]
+    set channel [open $reports/figures.txt w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+proc write_stage {name} {
+    write_db  $::stage_dir/$name.odb
+    write_def $::stage_dir/$name.def
+}

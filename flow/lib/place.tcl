@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# place.tcl : global placement, scan stitch, repair and legal placement
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+load_stage $::env(FLOORPLAN)
+
+# First placement, then chains by location, then placement again with them
+global_placement -density $place_density -skip_io
+scan_stitch
+global_placement -incremental -density $place_density -timing_driven
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 5 [join [lrange $tie_cells 2 3] /]
+repair_tie_fanout -separation 5 [join [lrange $tie_cells 0 1] /]
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin_ps
+detailed_placement
+check_placement
+
+hook place
+estimate_parasitics -placement
+report_stage place
+write_stage place

@@ -1,0 +1,268 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : outline, macro bands and pins of rxd
+# ----------------------------------------------------------------------------
+
+set utilisation   0.63
+set aspect        1.6
+set row_height    0.27
+set site_width    0.054
+set channel_min   14.0
+set channel_goal  15.0
+set pair_halo     1.0
+set end_strip     8.0
+set macro_halo    1.0
+set stack_gap     0.96
+
+# Pins sit on the die edge, 2.16 um outside the core, so that no supply
+# strap or via stack at the core edge blocks their access.
+set core_margin   2.16
+
+# The core height is an odd multiple of 1.08 um, a whole number of rows
+# that puts the pins of the north band's flipped macros on M4 tracks.
+# The router finds no access to them half a pitch off.
+set y_grid        2.16
+
+# Cells grow by the scan flops (0.073 um2 more per flop), then by port,
+# repair, tree and hold buffers: 10.4% from the scan netlist to the
+# repaired global route in run R05. A measured area, given as
+# CELL_AREA_UM2, replaces the estimate.
+set buffer_growth 1.104
+set scan_growth   0.0729
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} { expr {round($value * $::dbu)} }
+proc snap {value grid} { expr {round(floor($value / $grid + 1e-9)) * $grid} }
+
+# ----------------------------------------------------------------------------
+# Macros by query
+# ----------------------------------------------------------------------------
+
+# Pipe and bank come from the instance name, whatever separator and
+# escapes the flattening left between the levels.
+set tc_slots  {}
+set srq_banks {}
+set mc_slots  {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$inst getName]
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {g_pipe\\?\[(\d+)\\?\]\W+u_pipe\W+g_tc\\?\[(\d+)\\?\]} $name -> pipe bank]} {
+        dict set tc_slots $pipe $bank [list $inst]
+    } elseif {[regexp {g_pipe\\?\[(\d+)\\?\]\W+u_pipe\W+g_srq\\?\[(\d+)\\?\]} $name -> pipe bank]} {
+        dict set srq_banks $pipe $bank $inst
+    } elseif {[regexp {u_msg\W+g_mc\\?\[(\d+)\\?\]} $name -> bank]} {
+        dict set mc_slots $bank [list $inst]
+    } else {
+        error "macro $name ([$master getName]) matches no pipe or message bank"
+    }
+}
+
+set pipe_count [dict size $tc_slots]
+if {$pipe_count != $pipes || [dict size $mc_slots] != 4} {
+    error "found $pipe_count pipes and [dict size $mc_slots] message banks for PIPES = $pipes"
+}
+
+set macro_width  [expr {double([[[lindex [dict get $tc_slots 0 0] 0] getMaster] getWidth]) / $dbu}]
+set short_height [expr {double([[[dict get $srq_banks 0 0] getMaster] getHeight]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set cell_area [std_cell_area]
+set flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} { incr flops }
+}
+if {[info exists ::env(CELL_AREA_UM2)]} {
+    set placed_area $::env(CELL_AREA_UM2)
+} else {
+    set placed_area [expr {($cell_area + $flops * $scan_growth) * $buffer_growth}]
+}
+
+# Taps: one per tap distance along each row, and one at each row end
+set tap_width [expr {double([[[ord::get_db] findMaster $tap_cell] getWidth]) / $dbu}]
+set core_area [expr {($placed_area + $macro_area) / $utilisation}]
+set rows      [expr {sqrt($core_area / $aspect) / $row_height}]
+set taps      [expr {$rows * (sqrt($core_area * $aspect) / $tap_distance + 2)}]
+set core_area [expr {($placed_area + $macro_area + $taps * $tap_width * $row_height) / $utilisation}]
+
+set core_height [expr {round((sqrt($core_area / $aspect) - $y_grid / 2) / $y_grid) * $y_grid + $y_grid / 2}]
+set core_width  [snap [expr {$core_height * $aspect}] $site_width]
+
+# ----------------------------------------------------------------------------
+# Slots and bands
+# ----------------------------------------------------------------------------
+
+set pair_pitch [expr {2 * $macro_width + $channel_min + $pair_halo}]
+set band_pairs [expr {int(($core_width - 2 * $end_strip + $pair_halo) / $pair_pitch)}]
+
+# SRQ macros go into the bands two to a slot while the bands have room.
+# Those left over form a third row of facing pairs along the spine.
+set tc_count [tcl::mathop::+ {*}[lmap pipe [dict keys $tc_slots] { dict size [dict get $tc_slots $pipe] }]]
+set room [expr {2 * (4 * $band_pairs - $tc_count - [dict size $mc_slots])}]
+
+# Slots in pipe order, each pipe's target contexts ahead of its SRQ copies
+set ordered {}
+set spine_row {}
+foreach pipe [lsort -integer [dict keys $tc_slots]] {
+    set banks [dict get $tc_slots $pipe]
+    foreach bank [lsort -integer [dict keys $banks]] { lappend ordered [dict get $banks $bank] }
+    set banks [dict get $srq_banks $pipe]
+    foreach {first second} [lsort -integer [dict keys $banks]] {
+        set stack [list [dict get $banks $first] [dict get $banks $second]]
+        if {$room >= 2} {
+            lappend ordered $stack
+            incr room -2
+        } else {
+            lappend spine_row {*}$stack
+        }
+    }
+}
+
+# North band takes the first half, rounded to whole pairs
+set half  [expr {([llength $ordered] + 1) / 2}]
+set half  [expr {$half + $half % 2}]
+set north [lrange $ordered 0 [expr {$half - 1}]]
+set south [lrange $ordered $half end]
+
+# Two message-context macros at the middle of each band, as one facing pair
+set mc [lmap bank [lsort -integer [dict keys $mc_slots]] { dict get $mc_slots $bank }]
+set middle [expr {[llength $north] / 2 - [llength $north] / 2 % 2}]
+set north  [linsert $north $middle {*}[lrange $mc 0 1]]
+set middle [expr {[llength $south] / 2 - [llength $south] / 2 % 2}]
+set south  [linsert $south $middle {*}[lrange $mc 2 3]]
+
+set widest [expr {max([llength $north], [llength $south])}]
+set pairs  [expr {($widest + 1) / 2}]
+set width_needed [expr {$pairs * (2 * $macro_width + $channel_min) + ($pairs - 1) * $pair_halo + 2 * $end_strip}]
+if {$width_needed > $core_width} {
+    puts "Warning: the bands need $width_needed um, the outline at [expr {round($utilisation * 100)}]% gives $core_width um; the outline widens and utilisation falls"
+    set core_width  [snap [expr {$width_needed + $site_width}] $site_width]
+    set core_height [expr {[snap [expr {$core_width / $aspect + $y_grid}] $y_grid] + $y_grid / 2}]
+}
+
+# Channel between facing pins, then the end strips take what is left
+set spare   [expr {$core_width - $pairs * 2 * $macro_width - ($pairs - 1) * $pair_halo - 2 * $end_strip}]
+set channel [expr {min($channel_goal, $spare / $pairs)}]
+set channel [snap $channel $site_width]
+set west_end [snap [expr {($core_width - $pairs * (2 * $macro_width + $channel) - ($pairs - 1) * $pair_halo) / 2}] $site_width]
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------------
+
+# Each pair has its west macro mirrored, so both pin edges face the pair's
+# channel. In the north band both are flipped in y as well, which brings
+# the address and control pins, at the top of the macro, to the spine, and
+# the band hangs from the core's top edge. Stacked macros keep a gap of
+# two M4 pitches, as pins that meet across an abutment break the spacing
+# rules.
+proc place_band {slots y_edge flip} {
+    set x [expr {$::core_margin + $::west_end}]
+    set index 0
+    foreach slot $slots {
+        set west [expr {$index % 2 == 0}]
+        set orient [expr {$west ? ($flip ? "R180" : "MY") : ($flip ? "MX" : "R0")}]
+        set height [expr {($::stack_gap) * ([llength $slot] - 1)}]
+        foreach inst $slot { set height [expr {$height + double([[$inst getMaster] getHeight]) / $::dbu}] }
+        set y [expr {$flip ? $y_edge - $height : $y_edge}]
+        foreach inst $slot {
+            $inst setOrient $orient
+            $inst setLocation [um $x] [um $y]
+            $inst setPlacementStatus FIRM
+            set y [expr {$y + double([[$inst getMaster] getHeight]) / $::dbu + $::stack_gap}]
+        }
+        set x [expr {$x + $::macro_width + ($west ? $::channel : $::pair_halo)}]
+        incr index
+    }
+}
+
+place_band $north [expr {$core_margin + $core_height}] 1
+place_band $south $core_margin 0
+
+# Third row for N = 5 and 6, centred in the spine
+if {[llength $spine_row]} {
+    set row_y [expr {$core_margin + [snap [expr {($core_height - $short_height) / 2}] $y_grid]}]
+    set row_pairs [expr {([llength $spine_row] + 1) / 2}]
+    set row_width [expr {$row_pairs * (2 * $macro_width + $channel) + ($row_pairs - 1) * $pair_halo}]
+    set saved $west_end
+    set west_end [snap [expr {($core_width - $row_width) / 2}] $site_width]
+    place_band [lmap inst $spine_row { list $inst }] $row_y 0
+    set west_end $saved
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+puts [format "Outline %.3f x %.3f um for %.0f um2 of cells, %.0f of macros and %.0f taps; channel %.3f um, west end %.3f um, %d pairs a band, %d macros in the spine row" \
+    $core_width $core_height $placed_area $macro_area $taps $channel $west_end $pairs [llength $spine_row]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins run west to east and south to north, lane 0 first, bits upward
+set edges {
+    west  {hdr0_valid hdr0_data hdr1_valid hdr1_data dfr0_valid dfr0_data dfr1_valid dfr1_data}
+    east  {res0_valid res0_data res1_valid res1_data cpl_valid cpl_data cpl_ready}
+    north {upd_valid upd_data upd_ready}
+    south {scan_in ring_in_valid ring_in_data ring_rst_n ring_clk core_clk core_rst_n scan_en ring_out_valid ring_out_data scan_out}
+}
+set pin_layers {
+    west  {M4 M6}
+    east  {M4 M6}
+    north {M5 M7}
+    south {M5 M7}
+}
+set pin_depth   0.4
+set pin_corner  2.0
+
+proc bits_of {port} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {$name eq $port} { lappend found [list 0 $name] }
+        if {[string first "$port\[" $name] == 0 && [regexp {\[(\d+)\]$} $name -> bit]} { lappend found [list $bit $name] }
+    }
+    if {![llength $found]} { error "no port $port" }
+    lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
+}
+
+proc place_edge {edge ports layers} {
+    set names {}
+    foreach port $ports { lappend names {*}[bits_of $port] }
+    set horizontal [expr {$edge in {west east}}]
+    set length [expr {$horizontal ? $::die_height : $::die_width}]
+    set step   [expr {($length - 2 * $::pin_corner) / ([llength $names] - 1)}]
+    set index 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set width  [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $::dbu}]
+        set along  [expr {$::pin_corner + $index * $step}]
+        switch $edge {
+            west  { set location [list 0 $along];               set size [list $::pin_depth $width] }
+            east  { set location [list $::die_width $along];    set size [list $::pin_depth $width] }
+            south { set location [list $along 0];               set size [list $width $::pin_depth] }
+            north { set location [list $along $::die_height];   set size [list $width $::pin_depth] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr index
+    }
+}
+
+foreach {edge ports} $edges {
+    place_edge $edge $ports [dict get $pin_layers $edge]
+}

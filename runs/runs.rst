@@ -1,0 +1,32 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of flow runs of rxd
+.. ----------------------------------------------------------------------------
+
+===========
+Flow runs
+===========
+
+Each run that decided something has a record beside this file, named by
+its number. Times are at the slow corner, with 5% OCV, 10% on the SRAM
+views and 27 ps of setup uncertainty. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
+
+1 Runs
+======
+
+The table lists every run by the stage it reached. Overflow is that of
+global routing, in tracks, and DRC counts the router's markers. A dash
+marks a figure that the stage does not give.
+
+.. table:: Runs of the flow
+
+   ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========
+   Run   N     Stage reached   WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC          Area   Record
+                                                                                      (um2)
+   ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========
+   R01   ..    check only      --         --        --         --        --           --     R01
+   R02   2-6   synthesis       est. met   --        --         --        --           see    R02
+   R03   4     placement       +57.3      0         +14.1      --        --           16624  R03
+   R04   2, 6  floorplan       --         --        --         --        --           --     R04
+   R05   4     global route    +34.4      0         +9.3       514       --           17402  R05
+   ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========
