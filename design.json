@@ -14,6 +14,8 @@
     "rtl/rxd_steer.v",
     "rtl/rxd_upd.v",
     "rtl/rxd_pipe.v",
+    "rtl/rxd_alloc.v",
+    "rtl/rxd_msg_buffer.v",
     "rtl/rxd_msg.v",
     "rtl/rxd_return.v",
     "rtl/rxd_cpl.v",
@@ -23,16 +25,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxd_tb",
-    "files": ["tb/rxd_ref.sv", "tb/rxd_transport.sv", "tb/rxd_tb.sv"],
+    "files": [
+      "tb/rxd_ref.sv",
+      "tb/rxd_transport.sv",
+      "tb/rxd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -53,9 +75,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/rxd_ref.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxd/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_headers_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxd/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_headers_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

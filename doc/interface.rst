@@ -410,8 +410,8 @@ header in its slot would make, so headers behind it read the new word.
 8.1 Target-context write buffer
 -------------------------------
 
-Each pipe has a write buffer of 8 entries for target-context write-backs. The
-rules below are exact, because they decide WBUF.
+Each pipe has a write buffer of 12 entries for target-context write-backs.
+The rules below are exact, because they decide WBUF.
 
 - Live header: a header in the pipe that no code from 1 to 3 deferred. A
   target-context update in the pipe is live too, for the compares and the
@@ -419,10 +419,10 @@ rules below are exact, because they decide WBUF.
 - Reservation: a live header holds one reservation from stage 3 until it
   leaves stage 8, and an update holds none. A header at stage 3 in cycle *c*
   is deferred WBUF when the entries in use at the start of *c* plus the
-  reservations of the live headers in stages 4 to 8 in cycle *c* come to 7 or
-  more. A target-context
+  reservations of the live headers in stages 4 to 8 in cycle *c* come to 11
+  or more. A target-context
   update is never deferred, and only one is in a pipe at a time, so it always
-  finds the eighth entry.
+  finds the twelfth entry.
 - Read: a live header at stage 3 in cycle *c* that matches, by qpn, an entry
   in use at the start of *c* or a live header in stages 4 to 8 takes its
   context from there and does not read its bank. Any other live header reads
