@@ -53,6 +53,7 @@
     "files": [
       "tb/rxd_ref.sv",
       "tb/rxd_transport.sv",
+      "tb/rxd_bench.sv",
       "tb/rxd_tb.sv"
     ],
     "inc": [],
@@ -70,7 +71,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_ring +seed=9",
       "+test=hazard +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
