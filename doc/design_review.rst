@@ -17,7 +17,7 @@ testbench's ``+test`` argument.
 ====  ========  ============================================  ==========================================  ==============================
 Id    Severity  Failing case                                  Fix                                         Covered by
 ====  ========  ============================================  ==========================================  ==============================
-R1    high      Two middle packets in one message-context     One decision point at stage 7. MCBANK       ``test=messages``, pipeline
+R1    high      Two middle packets in one message-context     One decision point at stage 7. MCBANK       ``test=message``, pipeline
                 bank on both lanes both pass stage 7, then    defers lane 1 there. The message write      model
                 collide at the single-port bank. Dropping     buffer is reserved at stage 7. An
                 one after its PSN moved leaks the message.    uncorrectable message word fails the
@@ -25,19 +25,19 @@ R1    high      Two middle packets in one message-context     One decision point
 R2    high      ``cpl_ready`` registered at the pin sends a   ``cpl_ready`` drives the output register's  ``test=workload`` throughput,
                 beat every second cycle, 1.0 completions a    load enable and the queue pop directly.     ``test=backpressure``
                 cycle against 1.75 needed.
-R3    high      A find-first search pushes one identifier     Identifiers interleaved over four banks,    ``test=exhaustion``, message
+R3    high      A find-first search pushes one identifier     Identifiers interleaved over four banks,    ``test=exhaust``, message
                 twice, so two messages share a context, and   one queue each, reserved when queued.       model
                 one a cycle cannot feed two first packets.    Lanes granted from different banks.
 R4    high      ``cpl_ready`` low for 1,000 cycles: each      Credits beside the allocator, taken only    ``test=backpressure``
                 header takes an identifier and is then        by accepted headers at stage 7.
                 deferred for lack of a credit, so all 1,024
                 leak.
-R5    medium    A header copies a write-buffer slot at stage  The hit is copied into the header's own     ``test=hazards``, pipeline
+R5    medium    A header copies a write-buffer slot at stage  The hit is copied into the header's own     ``test=hazard``, pipeline
                 3, the slot drains and is reused, and the     register in the cycle of the compare.       model
                 header later reads another QP's context.
 R6    high      At N = 5 or 6 the macros do not fit two       Third row of 256x64 pairs along the spine   trial placements at N = 2 and
                 bands of the 63% outline.                     at N = 5 and 6. Outline derived per N.      N = 6, floorplan check
-R7    medium    Core reset held while the ring reads a core   Core reset and sweep state synchronised     ``test=resets``
+R7    medium    Core reset held while the ring reads a core   Core reset and sweep state synchronised     ``test=reset_core``
                 counter: no acknowledge, the ring stalls.     into ``ring_clk``. The node answers at
                                                               once with status error.
 R8    medium    The kit's SRAM models OR writes into the old  Own macro models with a plain overwrite.    every run, and the four-state
@@ -62,24 +62,24 @@ specification and is covered by a directed test.
 ====  ========  ============================================  ==========================================  ==============================
 Id    Severity  Failing case                                  Outcome                                     Covered by
 ====  ========  ============================================  ==========================================  ==============================
-S1    high      A header passes against the PSN forwarded     DEP defers the later header at stage 7,     ``test=hazards``, pipeline
+S1    high      A header passes against the PSN forwarded     DEP defers the later header at stage 7,     ``test=hazard``, pipeline
                 from the header one cycle ahead, which is     and the identifier granted one cycle        model
                 then deferred at stage 7. A middle packet     earlier is handed to a middle packet
                 one cycle behind its first packet misses the  right behind its first packet.
                 identifier granted at stage 7.
-S2    high      Packet kind is never checked against the      STATE defer for a middle or last packet     ``test=errors``, message
+S2    high      Packet kind is never checked against the      STATE defer for a middle or last packet     ``test=psn``, message
                 open state, so a stray middle packet reaches  with no open message and for an only or     model
                 a reused identifier, and repeated first       first packet with one open.
                 packets leak identifiers.
-S3    high      A freed identifier meets a full bank queue    A freed identifier that finds its queue     ``test=exhaustion``, message
+S3    high      A freed identifier meets a full bank queue    A freed identifier that finds its queue     ``test=exhaust``, message
                 and is lost.                                  full is marked free in the map.             model
 S4    high      An uncorrectable message word closes the      The message is marked failed and keeps its  ``test=ecc``, message model
                 message at stage 9 without a credit, and      identifier. Later packets get error
                 frees an identifier that the target context   results, and the last packet, which holds
                 still names.                                  a credit, sends the error completion.
-S5    medium    An update over a context with an open         The update frees the identifier at stage    ``test=updates``, message
+S5    medium    An update over a context with an open         The update frees the identifier at stage    ``test=update``, message
                 message leaks the identifier.                 7, in order behind the QP's headers.        model
-S6    medium    An update waits without limit behind          An update waits at most 8 header cycles,    ``test=updates``
+S6    medium    An update waits without limit behind          An update waits at most 8 header cycles,    ``test=update``
                 headers to one pipe, and the header that      then takes the slot and the displaced
                 would lose the slot has no defer rule.        headers are deferred COLLIDE.
 ====  ========  ============================================  ==========================================  ==============================

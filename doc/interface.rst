@@ -112,7 +112,7 @@ Field         Bits    Meaning
 error         0       the message has failed, drop the payload
 kind          2:1     the header's kind
 qpn           14:3    the header's qpn
-srqn          24:15   the header's srqn
+srqn          24:15   SRQ of the message
 msg           34:25   message identifier, 0 for an only packet
 paylen        48:35   the header's paylen
 offset        80:49   byte offset of the payload in the message
@@ -277,9 +277,11 @@ last     epsn + 1, open = 0. The message context is read, the result takes its
          identifier is freed.
 =======  ==========================================================================
 
-A result's cq, pool and srqn come from the SRQ context for only and first
-packets, and from the message context for middle and last packets. The key
-comes from the target context.
+A result's cq and pool come from the SRQ context, and its srqn from the
+header, for only and first packets. For middle and last packets all three
+come from the message context. The key comes from the target context. After
+an uncorrectable message-context read, the result's offset, srqn, cq and pool
+are not specified.
 
 A message context that reads back with an uncorrectable error, or with failed
 set, makes the result's error bit 1. A middle packet then writes the context
@@ -450,8 +452,9 @@ because they decide MCWBUF.
   takes the word from there. Any other accepted middle or last packet reads
   its bank at stage 8.
 - Write: the write of a first or middle packet enters the buffer at the end
-  of stage 10. If an entry of the same identifier is in use, its data is
-  replaced and the new reservation is released.
+  of stage 10. Entries drained in that cycle are removed first. If an entry of
+  the same identifier remains, its data is replaced and the new reservation is
+  released.
 - Drain: in each cycle, each bank that is not read writes its oldest entry
   into the macro, and that entry is free from the next cycle.
 
@@ -481,7 +484,8 @@ for decisions in cycle *p* + 3 and later.
 ------------------
 
 ``ECC_CORRECTED`` counts each macro read by a header, at stage 4 or stage 8,
-whose data had a correctable error. ``ECC_UNCORRECTED`` counts each header
+whose data had a correctable error. The read that a target-context update
+makes of the word it replaces is not counted when its error is correctable. ``ECC_UNCORRECTED`` counts each header
 deferred with ECC, each message-context read that had an uncorrectable error,
 and each target-context update whose replaced word had one. A header that
 takes its context from the write buffer or from an earlier header reads no
@@ -508,7 +512,9 @@ header that can be accepted is the one presented in the cycle after the
 sweep ends, 256 cycles after the core leaves reset, and every header from
 then on is decided by the other rules.
 
-A reset of ``ring_rst_n`` alone abandons any register access in flight,
+The ring node is in reset from at most 4 ``ring_clk`` cycles after
+``ring_rst_n`` falls until at most 4 cycles after it rises. A reset of
+``ring_rst_n`` alone abandons any register access in flight,
 clears the ring registers, and leaves the core running. A core-register
 access that the core side was serving is completed there and its
 acknowledge is dropped. A reset of ``core_rst_n`` alone leaves the ring node
@@ -579,7 +585,9 @@ block then clears bit 3. For target contexts this is the first write-back
 decided after the arming, for message contexts the next message-context
 write, and for SRQ contexts the next SRQ update, whose copy in every pipe is
 written with the error. In an idle block it is the next write of the store.
-With traffic running, which word takes the error is free.
+With traffic running, which word takes the error is free. Only reads of the
+macro see the error, and a header that takes the word from a write buffer
+sees it without the error.
 
 Errors are counted as section 8.5 states. A correctable error is corrected
 in the header's use of the word, and the word is corrected in the macro by
