@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 BLOCK   ?= rxd
-PIPES   ?= 4
+PIPES   ?= $(shell sed -n 's/^ *parameter PIPES *= *\([0-9]*\).*/\1/p' rtl/$(BLOCK).v)
 THREADS ?= 8
 BUILD   ?= build/flow
 
@@ -16,7 +16,7 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route early check-floorplan image clean FORCE
+.PHONY: ci synth floorplan place cts grt route early check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
 RTL_FILES ?= $(filter-out %/fakeram_256x128.v %/fakeram_256x64.v, \
@@ -111,6 +111,23 @@ $(BUILD)/route/route.def: $(BUILD)/keys/route.key
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
+
+# The layout as far as it goes, with negative routed slack failing unless
+# signoff/pending lists it, the early sign-off of the placed design, and the
+# floorplan check on it and on its bad case, which must fail
+ci:
+	@status=0; \
+	$(MAKE) route || status=1; \
+	if awk '/_ps / && $$2 < 0 { print "negative " $$1 " " $$2; found = 1 } END { exit !found }' $(BUILD)/route/reports/figures.txt \
+	    && ! grep -qs "^$(BLOCK):slack" signoff/pending; then status=1; fi; \
+	$(MAKE) early || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	if $(MAKE) check-floorplan CHECK_DEF=tests/cases/floorplan_bad.def > /dev/null 2>&1; then \
+	    echo "FAIL the floorplan check passed tests/cases/floorplan_bad.def"; status=1; \
+	else \
+	    echo "PASS the floorplan check failed tests/cases/floorplan_bad.def"; \
+	fi; \
+	exit $$status
 
 early: $(BUILD)/place/place.def
 	signoff run signoff/$(BLOCK).toml --early $<

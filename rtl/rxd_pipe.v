@@ -49,7 +49,8 @@ module rxd_pipe #(
     output reg  [1:0]            ecc_corrected
 );
 
-    localparam ENTRIES       = 8;
+    localparam ENTRIES       = 12;
+    localparam LIMIT         = ENTRIES - 1;
     localparam ADDRESS_WIDTH = BANK_WIDTH + 8;
 
     // Target context in the pipe: stored bits 83:0 and the uncorrectable
@@ -234,41 +235,41 @@ module rxd_pipe #(
     // reservations is prepared a cycle ahead from the entries that remain
     // and stages 4 to 7, and the stage-3 header and the new entry of that
     // cycle are added here.
-    reg     [3:0] held_count;
+    reg     [4:0] held_count;
     integer       count_index;
 
     always @* begin
-        held_count = {3'd0, stage4_live & ~stage4_update} + {3'd0, stage5_live & ~stage5_update}
-                   + {3'd0, stage6_live & ~stage6_update} + {3'd0, stage7_live & ~stage7_update};
+        held_count = {4'd0, stage4_live & ~stage4_update} + {4'd0, stage5_live & ~stage5_update}
+                   + {4'd0, stage6_live & ~stage6_update} + {4'd0, stage7_live & ~stage7_update};
         for (count_index = 0; count_index < ENTRIES; count_index = count_index + 1)
-            held_count = held_count + {3'd0, entry_remaining[count_index]};
+            held_count = held_count + {4'd0, entry_remaining[count_index]};
     end
 
-    reg  held_seven;
-    reg  held_six;
-    reg  held_five;
+    reg  held_limit;
+    reg  held_below_one;
+    reg  held_below_two;
     reg  allocated;
     wire write_new;
 
     always @(posedge clock) begin
         if (reset) begin
-            held_seven <= 1'b0;
-            held_six   <= 1'b0;
-            held_five  <= 1'b0;
+            held_limit     <= 1'b0;
+            held_below_one <= 1'b0;
+            held_below_two <= 1'b0;
             allocated  <= 1'b0;
         end else begin
-            held_seven <= (held_count >= 4'd7);
-            held_six   <= (held_count >= 4'd6);
-            held_five  <= (held_count >= 4'd5);
+            held_limit     <= (held_count >= LIMIT);
+            held_below_one <= (held_count >= LIMIT - 1);
+            held_below_two <= (held_count >= LIMIT - 2);
             allocated  <= write_new;
         end
     end
 
     // WBUF and live
     wire stage4_reserved = stage4_live & ~stage4_update;
-    wire buffer_full     = held_seven
-                         | (held_six & (stage4_reserved | allocated))
-                         | (held_five & stage4_reserved & allocated);
+    wire buffer_full     = held_limit
+                         | (held_below_one & (stage4_reserved | allocated))
+                         | (held_below_two & stage4_reserved & allocated);
     wire stage3_live     = stage3_target & (stage3_update | ~buffer_full);
 
     // ------------------------------------------------------------------------

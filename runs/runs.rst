@@ -24,9 +24,11 @@ marks a figure that the stage does not give.
    Run   N     Stage reached   WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC          Area   Record
                                                                                       (um2)
    ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========
-   R01   ..    check only      --         --        --         --        --           --     R01
-   R02   2-6   synthesis       est. met   --        --         --        --           see    R02
+   R01   --    check only      --         --        --         --        --           --     R01
+   R02   2-6   synthesis       est. met   --        --         --        --           --     R02
    R03   4     placement       +57.3      0         +14.1      --        --           16624  R03
    R04   2, 6  floorplan       --         --        --         --        --           --     R04
    R05   4     global route    +34.4      0         +9.3       514       --           17402  R05
+   R06   4     detailed route  +94.9      0         -71.4      324       0            17531  R06
+   R07   3     detailed route  +104.3     0         -49.0      690       0            16448  R07
    ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========

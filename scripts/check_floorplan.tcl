@@ -227,17 +227,29 @@ result pin_order [expr {![llength $order_faults]}] \
 set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
 set setting   [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
 if {$setting > $top_level} { lappend layer_faults "the flow routes signals up to [lindex $signal_layers 1]" }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            lappend layer_faults "[$net getName] on [[$shape getTechLayer] getName]"
+
+# Signal wires, from the DEF's NETS section (special nets are the grid)
+set above {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend above [$layer getName] }
+}
+set channel [open $::env(DEF)]
+set in_nets 0
+set net ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    if {[regexp {^\s*- (\S+)} $line -> name]} { set net $name }
+    foreach layer $above {
+        if {[regexp "(ROUTED|NEW) $layer " $line]} {
+            lappend layer_faults "$net on $layer"
             break
         }
     }
+    if {[llength $layer_faults] > 20} break
 }
+close $channel
 result signal_layers [expr {![llength $layer_faults]}] \
     [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 2] "; "] : "signals between [lindex $signal_layers 0] and $top_signal_layer"}]
 

@@ -96,385 +96,350 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # ----------------------------------------------------------------------------
 
 # Points along each rail's M9 strap under its 16 um bumps, 50 um apart per
-# rail, as written by the floorplan to build/flow/floorplan/bump_feeds.toml
-# for the 381.888 um by 238.680 um outline at N = 4.
+# rail, as the floorplan writes them to build/flow/floorplan/bump_feeds.toml,
+# for the 378.432 um by 236.520 um core at N = 3.
 [power]
 sources.VDD = [
-    ["M9", 36.700, 28.700],
-    ["M9", 36.700, 32.700],
-    ["M9", 36.700, 36.700],
-    ["M9", 36.700, 40.700],
-    ["M9", 36.700, 44.700],
-    ["M9", 36.700, 78.700],
-    ["M9", 36.700, 82.700],
-    ["M9", 36.700, 86.700],
-    ["M9", 36.700, 90.700],
-    ["M9", 36.700, 94.700],
-    ["M9", 36.700, 128.700],
-    ["M9", 36.700, 132.700],
-    ["M9", 36.700, 136.700],
-    ["M9", 36.700, 140.700],
-    ["M9", 36.700, 144.700],
-    ["M9", 36.700, 178.700],
-    ["M9", 36.700, 182.700],
-    ["M9", 36.700, 186.700],
-    ["M9", 36.700, 190.700],
-    ["M9", 36.700, 194.700],
-    ["M9", 36.700, 228.700],
-    ["M9", 36.700, 232.700],
-    ["M9", 36.700, 236.700],
-    ["M9", 36.700, 240.700],
-    ["M9", 36.700, 244.700],
-    ["M9", 86.700, 28.700],
-    ["M9", 86.700, 32.700],
-    ["M9", 86.700, 36.700],
-    ["M9", 86.700, 40.700],
-    ["M9", 86.700, 44.700],
-    ["M9", 86.700, 78.700],
-    ["M9", 86.700, 82.700],
-    ["M9", 86.700, 86.700],
-    ["M9", 86.700, 90.700],
-    ["M9", 86.700, 94.700],
-    ["M9", 86.700, 128.700],
-    ["M9", 86.700, 132.700],
-    ["M9", 86.700, 136.700],
-    ["M9", 86.700, 140.700],
-    ["M9", 86.700, 144.700],
-    ["M9", 86.700, 178.700],
-    ["M9", 86.700, 182.700],
-    ["M9", 86.700, 186.700],
-    ["M9", 86.700, 190.700],
-    ["M9", 86.700, 194.700],
-    ["M9", 86.700, 228.700],
-    ["M9", 86.700, 232.700],
-    ["M9", 86.700, 236.700],
-    ["M9", 86.700, 240.700],
-    ["M9", 86.700, 244.700],
-    ["M9", 136.700, 28.700],
-    ["M9", 136.700, 32.700],
-    ["M9", 136.700, 36.700],
-    ["M9", 136.700, 40.700],
-    ["M9", 136.700, 44.700],
-    ["M9", 136.700, 78.700],
-    ["M9", 136.700, 82.700],
-    ["M9", 136.700, 86.700],
-    ["M9", 136.700, 90.700],
-    ["M9", 136.700, 94.700],
-    ["M9", 136.700, 128.700],
-    ["M9", 136.700, 132.700],
-    ["M9", 136.700, 136.700],
-    ["M9", 136.700, 140.700],
-    ["M9", 136.700, 144.700],
-    ["M9", 136.700, 178.700],
-    ["M9", 136.700, 182.700],
-    ["M9", 136.700, 186.700],
-    ["M9", 136.700, 190.700],
-    ["M9", 136.700, 194.700],
-    ["M9", 136.700, 228.700],
-    ["M9", 136.700, 232.700],
-    ["M9", 136.700, 236.700],
-    ["M9", 136.700, 240.700],
-    ["M9", 136.700, 244.700],
-    ["M9", 186.700, 28.700],
-    ["M9", 186.700, 32.700],
-    ["M9", 186.700, 36.700],
-    ["M9", 186.700, 40.700],
-    ["M9", 186.700, 44.700],
-    ["M9", 186.700, 78.700],
-    ["M9", 186.700, 82.700],
-    ["M9", 186.700, 86.700],
-    ["M9", 186.700, 90.700],
-    ["M9", 186.700, 94.700],
-    ["M9", 186.700, 128.700],
-    ["M9", 186.700, 132.700],
-    ["M9", 186.700, 136.700],
-    ["M9", 186.700, 140.700],
-    ["M9", 186.700, 144.700],
-    ["M9", 186.700, 178.700],
-    ["M9", 186.700, 182.700],
-    ["M9", 186.700, 186.700],
-    ["M9", 186.700, 190.700],
-    ["M9", 186.700, 194.700],
-    ["M9", 186.700, 228.700],
-    ["M9", 186.700, 232.700],
-    ["M9", 186.700, 236.700],
-    ["M9", 186.700, 240.700],
-    ["M9", 186.700, 244.700],
-    ["M9", 236.700, 28.700],
-    ["M9", 236.700, 32.700],
-    ["M9", 236.700, 36.700],
-    ["M9", 236.700, 40.700],
-    ["M9", 236.700, 44.700],
-    ["M9", 236.700, 78.700],
-    ["M9", 236.700, 82.700],
-    ["M9", 236.700, 86.700],
-    ["M9", 236.700, 90.700],
-    ["M9", 236.700, 94.700],
-    ["M9", 236.700, 128.700],
-    ["M9", 236.700, 132.700],
-    ["M9", 236.700, 136.700],
-    ["M9", 236.700, 140.700],
-    ["M9", 236.700, 144.700],
-    ["M9", 236.700, 178.700],
-    ["M9", 236.700, 182.700],
-    ["M9", 236.700, 186.700],
-    ["M9", 236.700, 190.700],
-    ["M9", 236.700, 194.700],
-    ["M9", 236.700, 228.700],
-    ["M9", 236.700, 232.700],
-    ["M9", 236.700, 236.700],
-    ["M9", 236.700, 240.700],
-    ["M9", 236.700, 244.700],
-    ["M9", 286.700, 28.700],
-    ["M9", 286.700, 32.700],
-    ["M9", 286.700, 36.700],
-    ["M9", 286.700, 40.700],
-    ["M9", 286.700, 44.700],
-    ["M9", 286.700, 78.700],
-    ["M9", 286.700, 82.700],
-    ["M9", 286.700, 86.700],
-    ["M9", 286.700, 90.700],
-    ["M9", 286.700, 94.700],
-    ["M9", 286.700, 128.700],
-    ["M9", 286.700, 132.700],
-    ["M9", 286.700, 136.700],
-    ["M9", 286.700, 140.700],
-    ["M9", 286.700, 144.700],
-    ["M9", 286.700, 178.700],
-    ["M9", 286.700, 182.700],
-    ["M9", 286.700, 186.700],
-    ["M9", 286.700, 190.700],
-    ["M9", 286.700, 194.700],
-    ["M9", 286.700, 228.700],
-    ["M9", 286.700, 232.700],
-    ["M9", 286.700, 236.700],
-    ["M9", 286.700, 240.700],
-    ["M9", 286.700, 244.700],
-    ["M9", 336.700, 28.700],
-    ["M9", 336.700, 32.700],
-    ["M9", 336.700, 36.700],
-    ["M9", 336.700, 40.700],
-    ["M9", 336.700, 44.700],
-    ["M9", 336.700, 78.700],
-    ["M9", 336.700, 82.700],
-    ["M9", 336.700, 86.700],
-    ["M9", 336.700, 90.700],
-    ["M9", 336.700, 94.700],
-    ["M9", 336.700, 128.700],
-    ["M9", 336.700, 132.700],
-    ["M9", 336.700, 136.700],
-    ["M9", 336.700, 140.700],
-    ["M9", 336.700, 144.700],
-    ["M9", 336.700, 178.700],
-    ["M9", 336.700, 182.700],
-    ["M9", 336.700, 186.700],
-    ["M9", 336.700, 190.700],
-    ["M9", 336.700, 194.700],
-    ["M9", 336.700, 228.700],
-    ["M9", 336.700, 232.700],
-    ["M9", 336.700, 236.700],
-    ["M9", 336.700, 240.700],
-    ["M9", 336.700, 244.700]
+    ["M9", 38.860, 30.860],
+    ["M9", 38.860, 34.860],
+    ["M9", 38.860, 38.860],
+    ["M9", 38.860, 42.860],
+    ["M9", 38.860, 46.860],
+    ["M9", 38.860, 80.860],
+    ["M9", 38.860, 84.860],
+    ["M9", 38.860, 88.860],
+    ["M9", 38.860, 92.860],
+    ["M9", 38.860, 96.860],
+    ["M9", 38.860, 130.860],
+    ["M9", 38.860, 134.860],
+    ["M9", 38.860, 138.860],
+    ["M9", 38.860, 142.860],
+    ["M9", 38.860, 146.860],
+    ["M9", 38.860, 180.860],
+    ["M9", 38.860, 184.860],
+    ["M9", 38.860, 188.860],
+    ["M9", 38.860, 192.860],
+    ["M9", 38.860, 196.860],
+    ["M9", 88.860, 30.860],
+    ["M9", 88.860, 34.860],
+    ["M9", 88.860, 38.860],
+    ["M9", 88.860, 42.860],
+    ["M9", 88.860, 46.860],
+    ["M9", 88.860, 80.860],
+    ["M9", 88.860, 84.860],
+    ["M9", 88.860, 88.860],
+    ["M9", 88.860, 92.860],
+    ["M9", 88.860, 96.860],
+    ["M9", 88.860, 130.860],
+    ["M9", 88.860, 134.860],
+    ["M9", 88.860, 138.860],
+    ["M9", 88.860, 142.860],
+    ["M9", 88.860, 146.860],
+    ["M9", 88.860, 180.860],
+    ["M9", 88.860, 184.860],
+    ["M9", 88.860, 188.860],
+    ["M9", 88.860, 192.860],
+    ["M9", 88.860, 196.860],
+    ["M9", 138.860, 30.860],
+    ["M9", 138.860, 34.860],
+    ["M9", 138.860, 38.860],
+    ["M9", 138.860, 42.860],
+    ["M9", 138.860, 46.860],
+    ["M9", 138.860, 80.860],
+    ["M9", 138.860, 84.860],
+    ["M9", 138.860, 88.860],
+    ["M9", 138.860, 92.860],
+    ["M9", 138.860, 96.860],
+    ["M9", 138.860, 130.860],
+    ["M9", 138.860, 134.860],
+    ["M9", 138.860, 138.860],
+    ["M9", 138.860, 142.860],
+    ["M9", 138.860, 146.860],
+    ["M9", 138.860, 180.860],
+    ["M9", 138.860, 184.860],
+    ["M9", 138.860, 188.860],
+    ["M9", 138.860, 192.860],
+    ["M9", 138.860, 196.860],
+    ["M9", 188.860, 30.860],
+    ["M9", 188.860, 34.860],
+    ["M9", 188.860, 38.860],
+    ["M9", 188.860, 42.860],
+    ["M9", 188.860, 46.860],
+    ["M9", 188.860, 80.860],
+    ["M9", 188.860, 84.860],
+    ["M9", 188.860, 88.860],
+    ["M9", 188.860, 92.860],
+    ["M9", 188.860, 96.860],
+    ["M9", 188.860, 130.860],
+    ["M9", 188.860, 134.860],
+    ["M9", 188.860, 138.860],
+    ["M9", 188.860, 142.860],
+    ["M9", 188.860, 146.860],
+    ["M9", 188.860, 180.860],
+    ["M9", 188.860, 184.860],
+    ["M9", 188.860, 188.860],
+    ["M9", 188.860, 192.860],
+    ["M9", 188.860, 196.860],
+    ["M9", 238.860, 30.860],
+    ["M9", 238.860, 34.860],
+    ["M9", 238.860, 38.860],
+    ["M9", 238.860, 42.860],
+    ["M9", 238.860, 46.860],
+    ["M9", 238.860, 80.860],
+    ["M9", 238.860, 84.860],
+    ["M9", 238.860, 88.860],
+    ["M9", 238.860, 92.860],
+    ["M9", 238.860, 96.860],
+    ["M9", 238.860, 130.860],
+    ["M9", 238.860, 134.860],
+    ["M9", 238.860, 138.860],
+    ["M9", 238.860, 142.860],
+    ["M9", 238.860, 146.860],
+    ["M9", 238.860, 180.860],
+    ["M9", 238.860, 184.860],
+    ["M9", 238.860, 188.860],
+    ["M9", 238.860, 192.860],
+    ["M9", 238.860, 196.860],
+    ["M9", 288.860, 30.860],
+    ["M9", 288.860, 34.860],
+    ["M9", 288.860, 38.860],
+    ["M9", 288.860, 42.860],
+    ["M9", 288.860, 46.860],
+    ["M9", 288.860, 80.860],
+    ["M9", 288.860, 84.860],
+    ["M9", 288.860, 88.860],
+    ["M9", 288.860, 92.860],
+    ["M9", 288.860, 96.860],
+    ["M9", 288.860, 130.860],
+    ["M9", 288.860, 134.860],
+    ["M9", 288.860, 138.860],
+    ["M9", 288.860, 142.860],
+    ["M9", 288.860, 146.860],
+    ["M9", 288.860, 180.860],
+    ["M9", 288.860, 184.860],
+    ["M9", 288.860, 188.860],
+    ["M9", 288.860, 192.860],
+    ["M9", 288.860, 196.860],
+    ["M9", 338.860, 30.860],
+    ["M9", 338.860, 34.860],
+    ["M9", 338.860, 38.860],
+    ["M9", 338.860, 42.860],
+    ["M9", 338.860, 46.860],
+    ["M9", 338.860, 80.860],
+    ["M9", 338.860, 84.860],
+    ["M9", 338.860, 88.860],
+    ["M9", 338.860, 92.860],
+    ["M9", 338.860, 96.860],
+    ["M9", 338.860, 130.860],
+    ["M9", 338.860, 134.860],
+    ["M9", 338.860, 138.860],
+    ["M9", 338.860, 142.860],
+    ["M9", 338.860, 146.860],
+    ["M9", 338.860, 180.860],
+    ["M9", 338.860, 184.860],
+    ["M9", 338.860, 188.860],
+    ["M9", 338.860, 192.860],
+    ["M9", 338.860, 196.860]
 ]
 sources.VSS = [
-    ["M9", 11.700, 3.700],
-    ["M9", 11.700, 7.700],
-    ["M9", 11.700, 11.700],
-    ["M9", 11.700, 15.700],
-    ["M9", 11.700, 19.700],
-    ["M9", 11.700, 53.700],
-    ["M9", 11.700, 57.700],
-    ["M9", 11.700, 61.700],
-    ["M9", 11.700, 65.700],
-    ["M9", 11.700, 69.700],
-    ["M9", 11.700, 103.700],
-    ["M9", 11.700, 107.700],
-    ["M9", 11.700, 111.700],
-    ["M9", 11.700, 115.700],
-    ["M9", 11.700, 119.700],
-    ["M9", 11.700, 153.700],
-    ["M9", 11.700, 157.700],
-    ["M9", 11.700, 161.700],
-    ["M9", 11.700, 165.700],
-    ["M9", 11.700, 169.700],
-    ["M9", 11.700, 203.700],
-    ["M9", 11.700, 207.700],
-    ["M9", 11.700, 211.700],
-    ["M9", 11.700, 215.700],
-    ["M9", 11.700, 219.700],
-    ["M9", 61.700, 3.700],
-    ["M9", 61.700, 7.700],
-    ["M9", 61.700, 11.700],
-    ["M9", 61.700, 15.700],
-    ["M9", 61.700, 19.700],
-    ["M9", 61.700, 53.700],
-    ["M9", 61.700, 57.700],
-    ["M9", 61.700, 61.700],
-    ["M9", 61.700, 65.700],
-    ["M9", 61.700, 69.700],
-    ["M9", 61.700, 103.700],
-    ["M9", 61.700, 107.700],
-    ["M9", 61.700, 111.700],
-    ["M9", 61.700, 115.700],
-    ["M9", 61.700, 119.700],
-    ["M9", 61.700, 153.700],
-    ["M9", 61.700, 157.700],
-    ["M9", 61.700, 161.700],
-    ["M9", 61.700, 165.700],
-    ["M9", 61.700, 169.700],
-    ["M9", 61.700, 203.700],
-    ["M9", 61.700, 207.700],
-    ["M9", 61.700, 211.700],
-    ["M9", 61.700, 215.700],
-    ["M9", 61.700, 219.700],
-    ["M9", 111.700, 3.700],
-    ["M9", 111.700, 7.700],
-    ["M9", 111.700, 11.700],
-    ["M9", 111.700, 15.700],
-    ["M9", 111.700, 19.700],
-    ["M9", 111.700, 53.700],
-    ["M9", 111.700, 57.700],
-    ["M9", 111.700, 61.700],
-    ["M9", 111.700, 65.700],
-    ["M9", 111.700, 69.700],
-    ["M9", 111.700, 103.700],
-    ["M9", 111.700, 107.700],
-    ["M9", 111.700, 111.700],
-    ["M9", 111.700, 115.700],
-    ["M9", 111.700, 119.700],
-    ["M9", 111.700, 153.700],
-    ["M9", 111.700, 157.700],
-    ["M9", 111.700, 161.700],
-    ["M9", 111.700, 165.700],
-    ["M9", 111.700, 169.700],
-    ["M9", 111.700, 203.700],
-    ["M9", 111.700, 207.700],
-    ["M9", 111.700, 211.700],
-    ["M9", 111.700, 215.700],
-    ["M9", 111.700, 219.700],
-    ["M9", 161.700, 3.700],
-    ["M9", 161.700, 7.700],
-    ["M9", 161.700, 11.700],
-    ["M9", 161.700, 15.700],
-    ["M9", 161.700, 19.700],
-    ["M9", 161.700, 53.700],
-    ["M9", 161.700, 57.700],
-    ["M9", 161.700, 61.700],
-    ["M9", 161.700, 65.700],
-    ["M9", 161.700, 69.700],
-    ["M9", 161.700, 103.700],
-    ["M9", 161.700, 107.700],
-    ["M9", 161.700, 111.700],
-    ["M9", 161.700, 115.700],
-    ["M9", 161.700, 119.700],
-    ["M9", 161.700, 153.700],
-    ["M9", 161.700, 157.700],
-    ["M9", 161.700, 161.700],
-    ["M9", 161.700, 165.700],
-    ["M9", 161.700, 169.700],
-    ["M9", 161.700, 203.700],
-    ["M9", 161.700, 207.700],
-    ["M9", 161.700, 211.700],
-    ["M9", 161.700, 215.700],
-    ["M9", 161.700, 219.700],
-    ["M9", 211.700, 3.700],
-    ["M9", 211.700, 7.700],
-    ["M9", 211.700, 11.700],
-    ["M9", 211.700, 15.700],
-    ["M9", 211.700, 19.700],
-    ["M9", 211.700, 53.700],
-    ["M9", 211.700, 57.700],
-    ["M9", 211.700, 61.700],
-    ["M9", 211.700, 65.700],
-    ["M9", 211.700, 69.700],
-    ["M9", 211.700, 103.700],
-    ["M9", 211.700, 107.700],
-    ["M9", 211.700, 111.700],
-    ["M9", 211.700, 115.700],
-    ["M9", 211.700, 119.700],
-    ["M9", 211.700, 153.700],
-    ["M9", 211.700, 157.700],
-    ["M9", 211.700, 161.700],
-    ["M9", 211.700, 165.700],
-    ["M9", 211.700, 169.700],
-    ["M9", 211.700, 203.700],
-    ["M9", 211.700, 207.700],
-    ["M9", 211.700, 211.700],
-    ["M9", 211.700, 215.700],
-    ["M9", 211.700, 219.700],
-    ["M9", 261.700, 3.700],
-    ["M9", 261.700, 7.700],
-    ["M9", 261.700, 11.700],
-    ["M9", 261.700, 15.700],
-    ["M9", 261.700, 19.700],
-    ["M9", 261.700, 53.700],
-    ["M9", 261.700, 57.700],
-    ["M9", 261.700, 61.700],
-    ["M9", 261.700, 65.700],
-    ["M9", 261.700, 69.700],
-    ["M9", 261.700, 103.700],
-    ["M9", 261.700, 107.700],
-    ["M9", 261.700, 111.700],
-    ["M9", 261.700, 115.700],
-    ["M9", 261.700, 119.700],
-    ["M9", 261.700, 153.700],
-    ["M9", 261.700, 157.700],
-    ["M9", 261.700, 161.700],
-    ["M9", 261.700, 165.700],
-    ["M9", 261.700, 169.700],
-    ["M9", 261.700, 203.700],
-    ["M9", 261.700, 207.700],
-    ["M9", 261.700, 211.700],
-    ["M9", 261.700, 215.700],
-    ["M9", 261.700, 219.700],
-    ["M9", 311.700, 3.700],
-    ["M9", 311.700, 7.700],
-    ["M9", 311.700, 11.700],
-    ["M9", 311.700, 15.700],
-    ["M9", 311.700, 19.700],
-    ["M9", 311.700, 53.700],
-    ["M9", 311.700, 57.700],
-    ["M9", 311.700, 61.700],
-    ["M9", 311.700, 65.700],
-    ["M9", 311.700, 69.700],
-    ["M9", 311.700, 103.700],
-    ["M9", 311.700, 107.700],
-    ["M9", 311.700, 111.700],
-    ["M9", 311.700, 115.700],
-    ["M9", 311.700, 119.700],
-    ["M9", 311.700, 153.700],
-    ["M9", 311.700, 157.700],
-    ["M9", 311.700, 161.700],
-    ["M9", 311.700, 165.700],
-    ["M9", 311.700, 169.700],
-    ["M9", 311.700, 203.700],
-    ["M9", 311.700, 207.700],
-    ["M9", 311.700, 211.700],
-    ["M9", 311.700, 215.700],
-    ["M9", 311.700, 219.700],
-    ["M9", 361.700, 3.700],
-    ["M9", 361.700, 7.700],
-    ["M9", 361.700, 11.700],
-    ["M9", 361.700, 15.700],
-    ["M9", 361.700, 19.700],
-    ["M9", 361.700, 53.700],
-    ["M9", 361.700, 57.700],
-    ["M9", 361.700, 61.700],
-    ["M9", 361.700, 65.700],
-    ["M9", 361.700, 69.700],
-    ["M9", 361.700, 103.700],
-    ["M9", 361.700, 107.700],
-    ["M9", 361.700, 111.700],
-    ["M9", 361.700, 115.700],
-    ["M9", 361.700, 119.700],
-    ["M9", 361.700, 153.700],
-    ["M9", 361.700, 157.700],
-    ["M9", 361.700, 161.700],
-    ["M9", 361.700, 165.700],
-    ["M9", 361.700, 169.700],
-    ["M9", 361.700, 203.700],
-    ["M9", 361.700, 207.700],
-    ["M9", 361.700, 211.700],
-    ["M9", 361.700, 215.700],
-    ["M9", 361.700, 219.700]
+    ["M9", 13.860, 5.860],
+    ["M9", 13.860, 9.860],
+    ["M9", 13.860, 13.860],
+    ["M9", 13.860, 17.860],
+    ["M9", 13.860, 21.860],
+    ["M9", 13.860, 55.860],
+    ["M9", 13.860, 59.860],
+    ["M9", 13.860, 63.860],
+    ["M9", 13.860, 67.860],
+    ["M9", 13.860, 71.860],
+    ["M9", 13.860, 105.860],
+    ["M9", 13.860, 109.860],
+    ["M9", 13.860, 113.860],
+    ["M9", 13.860, 117.860],
+    ["M9", 13.860, 121.860],
+    ["M9", 13.860, 155.860],
+    ["M9", 13.860, 159.860],
+    ["M9", 13.860, 163.860],
+    ["M9", 13.860, 167.860],
+    ["M9", 13.860, 171.860],
+    ["M9", 13.860, 205.860],
+    ["M9", 13.860, 209.860],
+    ["M9", 13.860, 213.860],
+    ["M9", 13.860, 217.860],
+    ["M9", 13.860, 221.860],
+    ["M9", 63.860, 5.860],
+    ["M9", 63.860, 9.860],
+    ["M9", 63.860, 13.860],
+    ["M9", 63.860, 17.860],
+    ["M9", 63.860, 21.860],
+    ["M9", 63.860, 55.860],
+    ["M9", 63.860, 59.860],
+    ["M9", 63.860, 63.860],
+    ["M9", 63.860, 67.860],
+    ["M9", 63.860, 71.860],
+    ["M9", 63.860, 105.860],
+    ["M9", 63.860, 109.860],
+    ["M9", 63.860, 113.860],
+    ["M9", 63.860, 117.860],
+    ["M9", 63.860, 121.860],
+    ["M9", 63.860, 155.860],
+    ["M9", 63.860, 159.860],
+    ["M9", 63.860, 163.860],
+    ["M9", 63.860, 167.860],
+    ["M9", 63.860, 171.860],
+    ["M9", 63.860, 205.860],
+    ["M9", 63.860, 209.860],
+    ["M9", 63.860, 213.860],
+    ["M9", 63.860, 217.860],
+    ["M9", 63.860, 221.860],
+    ["M9", 113.860, 5.860],
+    ["M9", 113.860, 9.860],
+    ["M9", 113.860, 13.860],
+    ["M9", 113.860, 17.860],
+    ["M9", 113.860, 21.860],
+    ["M9", 113.860, 55.860],
+    ["M9", 113.860, 59.860],
+    ["M9", 113.860, 63.860],
+    ["M9", 113.860, 67.860],
+    ["M9", 113.860, 71.860],
+    ["M9", 113.860, 105.860],
+    ["M9", 113.860, 109.860],
+    ["M9", 113.860, 113.860],
+    ["M9", 113.860, 117.860],
+    ["M9", 113.860, 121.860],
+    ["M9", 113.860, 155.860],
+    ["M9", 113.860, 159.860],
+    ["M9", 113.860, 163.860],
+    ["M9", 113.860, 167.860],
+    ["M9", 113.860, 171.860],
+    ["M9", 113.860, 205.860],
+    ["M9", 113.860, 209.860],
+    ["M9", 113.860, 213.860],
+    ["M9", 113.860, 217.860],
+    ["M9", 113.860, 221.860],
+    ["M9", 163.860, 5.860],
+    ["M9", 163.860, 9.860],
+    ["M9", 163.860, 13.860],
+    ["M9", 163.860, 17.860],
+    ["M9", 163.860, 21.860],
+    ["M9", 163.860, 55.860],
+    ["M9", 163.860, 59.860],
+    ["M9", 163.860, 63.860],
+    ["M9", 163.860, 67.860],
+    ["M9", 163.860, 71.860],
+    ["M9", 163.860, 105.860],
+    ["M9", 163.860, 109.860],
+    ["M9", 163.860, 113.860],
+    ["M9", 163.860, 117.860],
+    ["M9", 163.860, 121.860],
+    ["M9", 163.860, 155.860],
+    ["M9", 163.860, 159.860],
+    ["M9", 163.860, 163.860],
+    ["M9", 163.860, 167.860],
+    ["M9", 163.860, 171.860],
+    ["M9", 163.860, 205.860],
+    ["M9", 163.860, 209.860],
+    ["M9", 163.860, 213.860],
+    ["M9", 163.860, 217.860],
+    ["M9", 163.860, 221.860],
+    ["M9", 213.860, 5.860],
+    ["M9", 213.860, 9.860],
+    ["M9", 213.860, 13.860],
+    ["M9", 213.860, 17.860],
+    ["M9", 213.860, 21.860],
+    ["M9", 213.860, 55.860],
+    ["M9", 213.860, 59.860],
+    ["M9", 213.860, 63.860],
+    ["M9", 213.860, 67.860],
+    ["M9", 213.860, 71.860],
+    ["M9", 213.860, 105.860],
+    ["M9", 213.860, 109.860],
+    ["M9", 213.860, 113.860],
+    ["M9", 213.860, 117.860],
+    ["M9", 213.860, 121.860],
+    ["M9", 213.860, 155.860],
+    ["M9", 213.860, 159.860],
+    ["M9", 213.860, 163.860],
+    ["M9", 213.860, 167.860],
+    ["M9", 213.860, 171.860],
+    ["M9", 213.860, 205.860],
+    ["M9", 213.860, 209.860],
+    ["M9", 213.860, 213.860],
+    ["M9", 213.860, 217.860],
+    ["M9", 213.860, 221.860],
+    ["M9", 263.860, 5.860],
+    ["M9", 263.860, 9.860],
+    ["M9", 263.860, 13.860],
+    ["M9", 263.860, 17.860],
+    ["M9", 263.860, 21.860],
+    ["M9", 263.860, 55.860],
+    ["M9", 263.860, 59.860],
+    ["M9", 263.860, 63.860],
+    ["M9", 263.860, 67.860],
+    ["M9", 263.860, 71.860],
+    ["M9", 263.860, 105.860],
+    ["M9", 263.860, 109.860],
+    ["M9", 263.860, 113.860],
+    ["M9", 263.860, 117.860],
+    ["M9", 263.860, 121.860],
+    ["M9", 263.860, 155.860],
+    ["M9", 263.860, 159.860],
+    ["M9", 263.860, 163.860],
+    ["M9", 263.860, 167.860],
+    ["M9", 263.860, 171.860],
+    ["M9", 263.860, 205.860],
+    ["M9", 263.860, 209.860],
+    ["M9", 263.860, 213.860],
+    ["M9", 263.860, 217.860],
+    ["M9", 263.860, 221.860],
+    ["M9", 313.860, 5.860],
+    ["M9", 313.860, 9.860],
+    ["M9", 313.860, 13.860],
+    ["M9", 313.860, 17.860],
+    ["M9", 313.860, 21.860],
+    ["M9", 313.860, 55.860],
+    ["M9", 313.860, 59.860],
+    ["M9", 313.860, 63.860],
+    ["M9", 313.860, 67.860],
+    ["M9", 313.860, 71.860],
+    ["M9", 313.860, 105.860],
+    ["M9", 313.860, 109.860],
+    ["M9", 313.860, 113.860],
+    ["M9", 313.860, 117.860],
+    ["M9", 313.860, 121.860],
+    ["M9", 313.860, 155.860],
+    ["M9", 313.860, 159.860],
+    ["M9", 313.860, 163.860],
+    ["M9", 313.860, 167.860],
+    ["M9", 313.860, 171.860],
+    ["M9", 313.860, 205.860],
+    ["M9", 313.860, 209.860],
+    ["M9", 313.860, 213.860],
+    ["M9", 313.860, 217.860],
+    ["M9", 313.860, 221.860],
+    ["M9", 363.860, 5.860],
+    ["M9", 363.860, 9.860],
+    ["M9", 363.860, 13.860],
+    ["M9", 363.860, 17.860],
+    ["M9", 363.860, 21.860],
+    ["M9", 363.860, 55.860],
+    ["M9", 363.860, 59.860],
+    ["M9", 363.860, 63.860],
+    ["M9", 363.860, 67.860],
+    ["M9", 363.860, 71.860],
+    ["M9", 363.860, 105.860],
+    ["M9", 363.860, 109.860],
+    ["M9", 363.860, 113.860],
+    ["M9", 363.860, 117.860],
+    ["M9", 363.860, 121.860],
+    ["M9", 363.860, 155.860],
+    ["M9", 363.860, 159.860],
+    ["M9", 363.860, 163.860],
+    ["M9", 363.860, 167.860],
+    ["M9", 363.860, 171.860],
+    ["M9", 363.860, 205.860],
+    ["M9", 363.860, 209.860],
+    ["M9", 363.860, 213.860],
+    ["M9", 363.860, 217.860],
+    ["M9", 363.860, 221.860]
 ]

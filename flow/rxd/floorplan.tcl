@@ -108,15 +108,20 @@ set room [expr {2 * (4 * $band_pairs - $tc_count - [dict size $mc_slots])}]
 
 # Slots in pipe order, each pipe's target contexts ahead of its SRQ copies
 set ordered {}
+set owners {}
 set spine_row {}
 foreach pipe [lsort -integer [dict keys $tc_slots]] {
     set banks [dict get $tc_slots $pipe]
-    foreach bank [lsort -integer [dict keys $banks]] { lappend ordered [dict get $banks $bank] }
+    foreach bank [lsort -integer [dict keys $banks]] {
+        lappend ordered [dict get $banks $bank]
+        lappend owners $pipe
+    }
     set banks [dict get $srq_banks $pipe]
     foreach {first second} [lsort -integer [dict keys $banks]] {
         set stack [list [dict get $banks $first] [dict get $banks $second]]
         if {$room >= 2} {
             lappend ordered $stack
+            lappend owners $pipe
             incr room -2
         } else {
             lappend spine_row {*}$stack
@@ -124,11 +129,16 @@ foreach pipe [lsort -integer [dict keys $tc_slots]] {
     }
 }
 
-# North band takes the first half, rounded to whole pairs
+# North band takes the first half, rounded to whole pairs. Where a pipe is
+# split between the bands (odd N), the south band runs east to west, so
+# that both halves of that pipe sit at the east end of the spine.
 set half  [expr {([llength $ordered] + 1) / 2}]
 set half  [expr {$half + $half % 2}]
 set north [lrange $ordered 0 [expr {$half - 1}]]
 set south [lrange $ordered $half end]
+if {[lindex $owners [expr {$half - 1}]] == [lindex $owners $half]} {
+    set south [lreverse $south]
+}
 
 # Two message-context macros at the middle of each band, as one facing pair
 set mc [lmap bank [lsort -integer [dict keys $mc_slots]] { dict get $mc_slots $bank }]
