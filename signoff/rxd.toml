@@ -443,3 +443,60 @@ sources.VSS = [
     ["M9", 363.860, 217.860],
     ["M9", 363.860, 221.860]
 ]
+
+# ----------------------------------------------------------------------------
+# Reserved fields
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "res0_data[146]", "res0_data[147]", "res0_data[148]", "res0_data[149]",
+    "res0_data[150]", "res0_data[151]", "res0_data[152]", "res0_data[153]",
+    "res0_data[154]", "res0_data[155]", "res0_data[156]", "res0_data[157]",
+    "res0_data[158]", "res0_data[159]", "res1_data[146]", "res1_data[147]",
+    "res1_data[148]", "res1_data[149]", "res1_data[150]", "res1_data[151]",
+    "res1_data[152]", "res1_data[153]", "res1_data[154]", "res1_data[155]",
+    "res1_data[156]", "res1_data[157]", "res1_data[158]", "res1_data[159]",
+    "dfr0_data[16]", "dfr0_data[17]", "dfr0_data[18]", "dfr0_data[19]",
+    "dfr0_data[20]", "dfr0_data[21]", "dfr0_data[22]", "dfr0_data[23]",
+    "dfr1_data[16]", "dfr1_data[17]", "dfr1_data[18]", "dfr1_data[19]",
+    "dfr1_data[20]", "dfr1_data[21]", "dfr1_data[22]", "dfr1_data[23]",
+    "cpl_data[124]", "cpl_data[125]", "cpl_data[126]", "cpl_data[127]",
+    "cpl_data[252]", "cpl_data[253]", "cpl_data[254]", "cpl_data[255]"
+]
+reason = "reserved fields of the result, defer and completion words, driven as zero by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "hdr0_data[126]", "hdr0_data[127]", "hdr1_data[126]", "hdr1_data[127]",
+    "upd_data[87]", "upd_data[88]", "upd_data[89]", "upd_data[90]",
+    "upd_data[91]", "upd_data[92]", "upd_data[93]", "upd_data[94]",
+    "upd_data[95]", "upd_data[96]", "upd_data[97]", "upd_data[98]",
+    "upd_data[99]", "upd_data[100]", "upd_data[101]", "upd_data[102]",
+    "upd_data[103]", "upd_data[104]", "upd_data[105]", "upd_data[106]",
+    "upd_data[107]", "upd_data[108]", "upd_data[109]", "upd_data[110]",
+    "upd_data[111]", "upd_data[112]", "upd_data[113]", "upd_data[114]",
+    "upd_data[115]", "upd_data[116]", "upd_data[117]", "upd_data[118]",
+    "upd_data[119]", "upd_data[120]", "upd_data[121]", "upd_data[122]",
+    "upd_data[123]", "upd_data[124]", "upd_data[125]", "upd_data[126]",
+    "upd_data[127]", "upd_data[128]", "upd_data[129]", "upd_data[130]",
+    "upd_data[131]", "upd_data[132]", "upd_data[133]", "upd_data[134]",
+    "upd_data[135]", "upd_data[136]", "upd_data[137]", "upd_data[138]",
+    "upd_data[139]", "upd_data[140]", "upd_data[141]", "upd_data[142]",
+    "upd_data[143]", "upd_data[144]", "upd_data[145]", "upd_data[146]",
+    "upd_data[147]", "upd_data[148]", "upd_data[149]", "upd_data[150]",
+    "upd_data[151]", "upd_data[152]", "upd_data[153]", "upd_data[154]",
+    "upd_data[155]", "upd_data[156]", "upd_data[157]", "upd_data[158]",
+    "upd_data[159]", "upd_data[160]", "upd_data[161]", "upd_data[162]",
+    "upd_data[163]", "upd_data[164]", "upd_data[165]", "upd_data[166]",
+    "upd_data[167]", "upd_data[168]", "upd_data[169]", "upd_data[170]",
+    "upd_data[171]", "upd_data[172]", "upd_data[173]", "upd_data[174]",
+    "upd_data[175]", "upd_data[176]", "upd_data[177]", "upd_data[178]",
+    "upd_data[179]", "upd_data[180]", "upd_data[181]", "upd_data[182]",
+    "upd_data[183]", "upd_data[184]", "upd_data[185]", "upd_data[186]",
+    "upd_data[187]", "upd_data[188]", "upd_data[189]", "upd_data[190]",
+    "upd_data[191]"
+]
+reason = "reserved fields of the header and update words, ignored by the interface specification"
