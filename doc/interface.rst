@@ -445,7 +445,8 @@ because they decide MCWBUF.
 - Reservation: an accepted first or middle packet reserves an entry at stage
   7, and holds it until its write drains. A first or middle packet at stage 7
   is deferred MCWBUF when the entries in use or reserved at the start of the
-  cycle, plus one for an accepted lane 0 in the same cycle, come to 8.
+  cycle, plus one for an accepted lane 0 in the same cycle, come to 8. An
+  entry that drains in that cycle still counts.
 - Read: a middle or last packet accepted at stage 7 in cycle *c* does not read
   its bank when its identifier matches an entry in use at the start of *c*,
   or an accepted first or middle packet in stage 8 or 9 in cycle *c*. It then
@@ -485,7 +486,9 @@ for decisions in cycle *p* + 3 and later.
 
 ``ECC_CORRECTED`` counts each macro read by a header, at stage 4 or stage 8,
 whose data had a correctable error. The read that a target-context update
-makes of the word it replaces is not counted when its error is correctable. ``ECC_UNCORRECTED`` counts each header
+makes of the word it replaces is not counted when its error is correctable. A
+middle or last packet that reads its bank but takes the word of a write that
+was still in stage 10 is not counted either. ``ECC_UNCORRECTED`` counts each header
 deferred with ECC, each message-context read that had an uncorrectable error,
 and each target-context update whose replaced word had one. A header that
 takes its context from the write buffer or from an earlier header reads no
