@@ -14,6 +14,10 @@ typical-only Liberty are estimates.
 1 Runs
 ======
 
+Up to R07 the routed figures were timed without wires, because the
+extraction never reached the timer (R08), so they are given in brackets.
+From R08 on, every stage times both corners, and hold is the worse one.
+
 The table lists every run by the stage it reached. Overflow is that of
 global routing, in tracks, and DRC counts the router's markers. A dash
 marks a figure that the stage does not give.
@@ -29,6 +33,7 @@ marks a figure that the stage does not give.
    R03   4     placement       +57.3      0         +14.1      --        --           16624  R03
    R04   2, 6  floorplan       --         --        --         --        --           --     R04
    R05   4     global route    +34.4      0         +9.3       514       --           17402  R05
-   R06   4     detailed route  +94.9      0         -71.4      324       0            17531  R06
-   R07   3     detailed route  +104.3     0         -49.0      690       0            16448  R07
+   R06   4     detailed route  (+94.9)    0         (-71.4)    324       0            17531  R06
+   R07   3     detailed route  (+104.3)   0         (-49.0)    690       0            16448  R07
+   R08   3     ECO, GDS        +17.7      0         +9.8       669       0            18814  R08
    ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========

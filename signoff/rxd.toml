@@ -5,13 +5,14 @@
 include = "signoff/rxd.limits.toml"
 design  = "design.json"
 
-# The stage whose DEF is judged; -D stage=place or cts while no route exists
+# The layout judged; -D layout=build/flow/route/route.def, say, for an
+# earlier stage
 [vars]
-stage = "route"
+layout = "build/flow/final/rxd.def"
 
 [files]
 synth = "build/flow/synth/rxd.v"
-def   = "build/flow/$stage/$stage.def"
+def   = "$layout"
 gds   = "build/flow/final/rxd.gds"
 
 # ----------------------------------------------------------------------------

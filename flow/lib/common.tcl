@@ -16,18 +16,38 @@ proc hook {name} {
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
+# Both corners, so that every repair sees setup at SS and hold at FF
 proc read_kit {} {
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
-    foreach lib $::slow_libs { read_liberty $lib }
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+}
+
+# Kit values for vias and M1, then the layer values fitted to extraction
+proc set_wire_values {} {
+    source $::kit_dir/setRC.tcl
+    foreach {layer resistance capacitance} $::layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+    set_wire_rc -clock  -resistance [lindex $::clock_wire_rc 0]  -capacitance [lindex $::clock_wire_rc 1]
 }
 
 # Constraints, wire values and barred cells, after each load
 proc read_constraints {} {
     read_sdc constraints/func.sdc
-    source $::kit_dir/setRC.tcl
+    set_wire_values
     set_dont_use $::layout_dont_use
     hook constraints
+}
+
+# Timing reads an extraction only through a SPEF
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $::stage_dir/$::block_name.spef
+    read_spef $::stage_dir/$::block_name.spef
 }
 
 proc load_stage {from} {

@@ -6,8 +6,6 @@ source flow/lib/common.tcl
 load_stage $::env(PLACE)
 source flow/$block_name/clock.tcl
 
-set_wire_rc -clock -layer $clock_wire_layer
-
 # The port or gate that drives a clock net, above any buffers
 proc clock_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -83,3 +81,7 @@ estimate_parasitics -placement
 report_clock_skew > $stage_dir/reports/skew.rpt
 report_stage cts
 write_stage cts
+
+# Every endpoint's slack, for the margin check against sign-off
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end > $stage_dir/reports/endpoints_setup.rpt
+report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -format end > $stage_dir/reports/endpoints_hold.rpt

@@ -23,4 +23,5 @@ gui::set_heatmap Placement rebuild
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -width 1400 $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1400}]
+save_image -area $area -width $width $::env(IMAGE)

@@ -21,6 +21,35 @@ global_connect
 
 hook route
 write_stage route
+write_verilog -remove_cells [concat $fill_cells $physical_only] $stage_dir/$block_name.v
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_for_timing
 report_stage route
+
+# Figures that CI judges: supply pins, unrouted nets and router markers
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set markers 0
+if {[file exists $stage_dir/reports/drc.rpt]} {
+    set channel [open $stage_dir/reports/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+set channel [open $stage_dir/reports/figures.txt a]
+puts $channel "unconnected_supply_pins $unconnected"
+puts $channel "unrouted_nets  $unrouted"
+puts $channel "router_markers $markers"
+close $channel
+puts "unconnected_supply_pins $unconnected\nunrouted_nets  $unrouted\nrouter_markers $markers"

@@ -2,11 +2,6 @@
 # clock.tcl : clock tree settings of rxd
 # ----------------------------------------------------------------------------
 
-# The stock estimate of 51 ohm/um for clock wires is the M2 figure. The
-# trunks run on M5 (19 ohm/um), which cut the insertion delay of a
-# 52,000-cell ASAP7 block from 480 to 300 ps.
-set clock_wire_layer M5
-
 # LVT tree cells. BUFx12 drives the trunks.
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L

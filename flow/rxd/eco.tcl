@@ -2,12 +2,10 @@
 # eco.tcl : engineering changes on the routed rxd
 # ----------------------------------------------------------------------------
 
-# No change is open. A change is made on the routed database, in this order:
-#   read the routed database and the sign-off parasitics of each corner,
-#   remove the fillers and start an incremental global route,
-#   make the edits (resized or added cells, hold buffers, spares rewired),
-#   place the new cells with every old cell locked,
-#   destroy the wires of each net whose pins changed or moved,
-#   end the incremental global route, detail-route, refill, connect supplies,
-#   then write the database and the DEF of the ECO stage.
-# Each edit names the sign-off item that asked for it.
+# Hold on extracted wires
+# Estimates before the route put the tree far from its routed arrival, so
+# hold is mended here, on the extracted parasitics of both corners. The
+# SRAM write-data pins are the usual ends.
+eco_round {
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
+}

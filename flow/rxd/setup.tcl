@@ -124,6 +124,28 @@ set grid_layers   {M8 M9}
 set route_layer_adjustment 0.25
 
 # ----------------------------------------------------------------------------
+# Wire values
+# ----------------------------------------------------------------------------
+
+# Per-layer R (kohm/um) and C (fF/um) for placement and global-route
+# estimates, fitted by scripts/fit_rc.tcl to the extraction of run R07
+# (32,000 signal and 1,300 clock nets of 10 um or more, global-route
+# lengths against extracted totals). Vias and M1 keep the kit's values.
+set layer_rc {
+    M2  4.7634e-02 1.8793e-01
+    M3  3.2312e-02 1.3395e-01
+    M4  2.5042e-02 1.7178e-01
+    M5  2.4053e-02 1.6527e-01
+    M6  1.5873e-02 1.6924e-01
+    M7  2.0738e-02 1.5418e-01
+}
+
+# Placement estimates, from the same fit: extracted totals over routed
+# length of all signal nets and of all clock nets.
+set signal_wire_rc {2.8532e-02 1.8351e-01}
+set clock_wire_rc  {3.5920e-02 1.4852e-01}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -135,17 +157,25 @@ set place_density 0.60
 # Margins by stage
 # ----------------------------------------------------------------------------
 
-# Placement, ideal clocks: 5% OCV on the unshared part of a tree of about
-# 300 ps insertion, plus 5 ps of skew.
+# Figures are those of run R08, worst endpoint at each stage, both corners.
+
+# Placement, ideal clocks. The tree then took the worst setup from +44.5
+# to -23.4 ps before its repair, worst at an output port (res1_data[13]),
+# whose budget counts from the tree's mean arrival only once it is built.
 set place_setup_margin_ps   20
 
-# Clock tree: global-route RC has read up to 15 ps worse than placement RC.
+# Clock tree. Global route read the worst setup 26 ps below the tree
+# (+37.7 to +11.5 ps before repair), and sign-off read +32.6 ps at SS.
 set cts_setup_margin_ps     15
 
-# Hold inside a block has read 4 to 6 ps worse in flat timing than alone.
+# Hold after the tree read +8.0 ps, and sign-off +8.8 ps at FF.
 set cts_hold_margin_ps      8
 
-# Global route: its wires read within 25 ps of sign-off, and the detailed
-# route has come out 20 to 45 ps better than global route.
+# Global route. The detailed route lost 2.9 ps of setup (+20.8 to +17.9)
+# and 4.0 ps of hold (+9.2 to +5.2) on extracted wires.
 set route_setup_margin_ps   5
 set route_hold_margin_ps    6
+
+# ECO on the extracted route. Sign-off read 1.0 ps less hold than the ECO
+# stage (+9.8 to +8.8 ps), because it extracts afresh after fill.
+set eco_hold_margin_ps      5
