@@ -7,6 +7,8 @@ package rxd_bench_pkg;
   import rxd_ref_pkg::*;
   import rxd_transport_pkg::*;
 
+  // An entry with uv set waits for upd_ready, so its update is taken in the
+  // cycle that presents its headers.
   typedef struct packed {
     bit         v0;
     bit [127:0] h0;
@@ -14,7 +16,12 @@ package rxd_bench_pkg;
     bit         v1;
     bit [127:0] h1;
     int         tag1;
+    bit         uv;
+    bit [191:0] ud;
   } sched_t;
+
+  // ring node reset, in ring_clk cycles after ring_rst_n changes
+  localparam int RING_RST_MAX = 4;
 
   localparam int G_NONE     = 0;
   localparam int G_STREAMS  = 1;
@@ -70,6 +77,13 @@ package rxd_bench_pkg;
     bit [23:0]    oc_dfr  [int];
     bit [159:0]   oc_res  [int];
 
+    // completion slots taken, directed updates, passed cases
+    bit [127:0]   cpl_slots  [$];
+    int           cpl_cycles [$];
+    int           upd_mark;
+    int           upd_rise;
+    string        cases [$];
+
     // measurements
     int           probe_cycle;
     int           probe_tag;
@@ -100,6 +114,10 @@ package rxd_bench_pkg;
     bit [49:0]    acc_resp;
     int           acc_resp_cycle;
     int           busy_seen;
+    bit           ring_free;
+    bit [49:0]    ring_log [$];
+    int           ring_log_cycle [$];
+    int           ring_in_cycle [$];
 
     function new(string name, int run_seed);
       test = name;
@@ -129,6 +147,8 @@ package rxd_bench_pkg;
       win_end = NEVER;
       win_accepted = 0;
       max_pending_retry = 0;
+      upd_mark = NEVER;
+      upd_rise = NEVER;
       cycle_limit = 400000;
       for (int i = 0; i < HIST; i++)
         for (int l = 0; l < 2; l++) begin
@@ -153,6 +173,7 @@ package rxd_bench_pkg;
       acc_resp = '0;
       acc_resp_cycle = 0;
       busy_seen = 0;
+      ring_free = 0;
       ring_rise = NEVER;
       req_ring_fall = 0;
       req_ring_rise = 0;
@@ -215,6 +236,7 @@ package rxd_bench_pkg;
       int          i;
       int          tag;
       int          kind;
+      bit          sched_update;
       sched_t      s;
 
       v0 = 0;
@@ -227,6 +249,8 @@ package rxd_bench_pkg;
       tp1 = 0;
       q0 = -1;
       q1 = -1;
+      sched_update = 0;
+      s = '0;
       ready = 1;
       uv = 0;
       ud = '0;
@@ -240,6 +264,8 @@ package rxd_bench_pkg;
         return;
       end
       upd_ready_now = ur;
+      if (ur && upd_mark != NEVER && cycle > upd_mark && upd_rise == NEVER)
+        upd_rise = cycle;
 
       // resets
       if (req_core_fall && core_rst_now) begin
@@ -309,15 +335,18 @@ package rxd_bench_pkg;
 
       // headers of this cycle
       if (sched.size() > 0) begin
-        s = sched.pop_front();
-        if (s.v0 && s.tag0 == probe_tag)
-          probe_cycle = cycle;
-        v0 = s.v0;
-        h0 = s.h0;
-        t0 = s.tag0;
-        v1 = s.v1;
-        h1 = s.h1;
-        t1 = s.tag1;
+        if (!sched[0].uv || (ur && checking && upd_q.size() == 0)) begin
+          s = sched.pop_front();
+          if (s.v0 && s.tag0 == probe_tag)
+            probe_cycle = cycle;
+          v0 = s.v0;
+          h0 = s.h0;
+          t0 = s.tag0;
+          v1 = s.v1;
+          h1 = s.h1;
+          t1 = s.tag1;
+          sched_update = s.uv;
+        end
       end else if (gen_mode == G_STREAMS) begin
         tag = ++tag_count;
         if (tp.pick(0, -1, -1, tag, h0, q0)) begin
@@ -360,12 +389,30 @@ package rxd_bench_pkg;
         end
       endcase
 
+      // completion slots taken in this cycle
+      if (checking && cv && ready) begin
+        cpl_slots.push_back(cd[127:0]);
+        cpl_cycles.push_back(cycle);
+        if (cd[128]) begin
+          cpl_slots.push_back(cd[255:128]);
+          cpl_cycles.push_back(cycle);
+        end
+      end
+
       // the update driven now is taken when upd_ready is high now
-      uv = upd_q.size() > 0 && core_rst_now && checking;
-      ud = (upd_q.size() > 0) ? upd_q[0] : '0;
-      if (uv && ur) begin
+      if (sched_update) begin
+        uv = 1;
+        ud = s.ud;
         model.update_taken(cycle, ud);
-        void'(upd_q.pop_front());
+        upd_mark = cycle;
+        upd_rise = NEVER;
+      end else begin
+        uv = upd_q.size() > 0 && core_rst_now && checking;
+        ud = (upd_q.size() > 0) ? upd_q[0] : '0;
+        if (uv && ur) begin
+          model.update_taken(cycle, ud);
+          void'(upd_q.pop_front());
+        end
       end
 
       model.record_inputs(cycle, v0, h0, v1, h1);
@@ -455,7 +502,7 @@ package rxd_bench_pkg;
       if (req_ring_fall && ring_rst_now) begin
         ring_rst_now = 0;
         req_ring_fall = 0;
-        ring_mute_until = rcycle + RST_MAX + 1;
+        ring_mute_until = rcycle + RING_RST_MAX + 1;
         for (int i = 0; i < 4; i++) begin
           exp_fwd_v[i] = 0;
           exp_empty[i] = 0;
@@ -470,8 +517,17 @@ package rxd_bench_pkg;
       end
       rst_n = ring_rst_now;
 
-      // outputs of this ring cycle
-      if (ring_checking && rcycle > ring_mute_until) begin
+      // outputs of this ring cycle, only logged while ring_free is set
+      if (ring_free) begin
+        if (unknown) begin
+          fail_now($sformatf("ring cycle %0d: ring_out_valid unknown", rcycle));
+          return;
+        end
+        if (ov) begin
+          ring_log.push_back(od);
+          ring_log_cycle.push_back(rcycle);
+        end
+      end else if (ring_checking && rcycle > ring_mute_until) begin
         if (unknown) begin
           fail_now($sformatf("ring cycle %0d: ring_out_valid unknown", rcycle));
           return;
@@ -520,10 +576,12 @@ package rxd_bench_pkg;
       if (ring_send_q.size() > 0 && ring_rst_now) begin
         v = 1;
         d = ring_send_q.pop_front();
+        if (ring_free)
+          ring_in_cycle.push_back(rcycle);
       end
       exp_fwd_v[ahead] = 0;
       exp_empty[ahead] = 0;
-      if (v) begin
+      if (v && !ring_free) begin
         if (!d[47] && d[45:40] == 6'd0) begin
           if (acc_busy && !acc_done) begin
             exp_fwd_v[ahead] = 1;
@@ -674,6 +732,7 @@ package rxd_bench_pkg;
 
     task push(bit v0, bit [127:0] h0, bit v1, bit [127:0] h1, output int t0, output int t1);
       sched_t s;
+      s = '0;
       t0 = v0 ? new_tag() : 0;
       t1 = v1 ? new_tag() : 0;
       s.v0 = v0;
@@ -683,6 +742,31 @@ package rxd_bench_pkg;
       s.h1 = h1;
       s.tag1 = t1;
       sched.push_back(s);
+    endtask
+
+    // headers presented in the cycle in which the update is taken
+    task push_update(bit [191:0] w, bit v0, bit [127:0] h0, bit v1, bit [127:0] h1,
+                     output int t0, output int t1);
+      sched_t s;
+      if (upd_q.size() != 0)
+        die("directed update behind queued updates");
+      s = '0;
+      t0 = v0 ? new_tag() : 0;
+      t1 = v1 ? new_tag() : 0;
+      s.v0 = v0;
+      s.h0 = h0;
+      s.tag0 = t0;
+      s.v1 = v1;
+      s.h1 = h1;
+      s.tag1 = t1;
+      s.uv = 1;
+      s.ud = w;
+      sched.push_back(s);
+    endtask
+
+    task push1(bit [127:0] h, output int t);
+      int u;
+      push(0, '0, 1, h, u, t);
     endtask
 
     task push0(bit [127:0] h, output int t);
@@ -734,6 +818,166 @@ package rxd_bench_pkg;
     task need(int count, int at_least, string what);
       if (count < at_least)
         die($sformatf("%s happened %0d times, at least %0d needed", what, count, at_least));
+    endtask
+
+
+    // ========================================================================
+    // Directed cases
+    // ========================================================================
+
+    task passed(string label);
+      cases.push_back(label);
+      $display("case %s: pass", label);
+    endtask
+
+    task expect_msg(int tag, int id, string what);
+      expect_code(tag, -1, what);
+      if (oc_res[tag][34:25] != id)
+        die($sformatf("%s: identifier %0d, expected %0d", what, oc_res[tag][34:25], id));
+    endtask
+
+    task expect_offset(int tag, bit [31:0] offset, string what);
+      if (oc_res[tag][80:49] != offset)
+        die($sformatf("%s: offset %0d, expected %0d", what, oc_res[tag][80:49], offset));
+    endtask
+
+    task expect_slot(int delay, string what);
+      if (model.upd_slot != upd_mark + delay)
+        die($sformatf("%s: update taken in cycle %0d took slot %0d, expected %0d",
+                      what, upd_mark, model.upd_slot, upd_mark + delay));
+    endtask
+
+    function int completions_of(int q, int from);
+      int n = 0;
+      foreach (cpl_slots[i])
+        if (cpl_cycles[i] > from && cpl_slots[i][25:14] == q)
+          n++;
+      return n;
+    endfunction
+
+    // The first completion slot of QP q taken after cycle from.
+    task completion_of(int q, int from, output bit [127:0] slot);
+      foreach (cpl_slots[i])
+        if (cpl_cycles[i] > from && cpl_slots[i][25:14] == q) begin
+          slot = cpl_slots[i];
+          return;
+        end
+      die($sformatf("no completion of QP %0d after cycle %0d", q, from));
+    endtask
+
+    // A valid, closed and idle QP whose SRQ matches its domain.
+    function bit usable(int q);
+      int s = tp.srqn[q];
+      return model.tc_valid[q] && !model.tc_open[q] && tp.qp_idle(q) && model.tc_err[q] != 2'd2 &&
+             model.srq_valid[s] && model.srq_domain[s] == model.tc_domain[q] && model.srq_err[s] != 2'd2;
+    endfunction
+
+    function int spare_qp(int from, int to, int avoid);
+      for (int q = from; q < to; q++)
+        if (q != avoid && usable(q))
+          return q;
+      return -1;
+    endfunction
+
+    task take_spare(int from, int to, int avoid, output int q);
+      q = spare_qp(from, to, avoid);
+      if (q < 0)
+        die($sformatf("no usable QP left in %0d to %0d", from, to));
+    endtask
+
+    function void sync_psn();
+      for (int q = 0; q < 4096; q++)
+        if (tp.qp_idle(q))
+          tp.psn[q] = model.tc_epsn[q];
+    endfunction
+
+    // One header on lane 0 with the model's PSN, alone in the pipeline.
+    task single(int q, int kind, int paylen, bit [31:0] msglen, int code, string what, output int t);
+      push0(hdr(q, kind, model.tc_epsn[q], paylen, msglen), t);
+      push_gap(2);
+      flush();
+      expect_code(t, code, what);
+    endtask
+
+    // A last packet on an open QP, whose freed identifier is returned.
+    task close_one(int q, output int id);
+      int t;
+      if (!model.tc_open[q])
+        die($sformatf("QP %0d has no open message to close", q));
+      single(q, K_LAST, 64, 0, -1, "last packet", t);
+      id = oc_res[t][34:25];
+    endtask
+
+    function int any_open(int from, int to);
+      for (int q = from; q < to; q++)
+        if (model.tc_open[q] && tp.qp_idle(q))
+          return q;
+      return -1;
+    endfunction
+
+    // Opens count messages on usable QPs of the range with the transport.
+    task open_many(int from, int to, int count, int avoid, string what);
+      int target = model.open_count + count;
+      int n = 0;
+      sync_psn();
+      for (int q = from; q < to && n < count; q++)
+        if (q != avoid && usable(q)) begin
+          tp.add_packet(q, K_FIRST, 128, 1024, 0);
+          n++;
+        end
+      if (n < count)
+        die($sformatf("%s: only %0d usable QPs for %0d messages", what, n, count));
+      avoid_collide = 1;
+      gen_mode = G_STREAMS;
+      wait_open(target, 4000, what);
+      wait_quiet();
+      gen_mode = G_NONE;
+    endtask
+
+    // Closes every open message of the range with the transport.
+    task close_all(int from, int to);
+      int closed;
+      sync_psn();
+      close_open(from, to, closed);
+      avoid_collide = 1;
+      gen_mode = G_STREAMS;
+      wait_quiet();
+      gen_mode = G_NONE;
+    endtask
+
+    // Every identifier can be granted: 1,024 first packets on closed QPs are
+    // all accepted, with 1,024 different identifiers.
+    task census(int from, int to, string what);
+      int qs [$];
+      bit seen [1024];
+      if (model.open_count != 0)
+        die($sformatf("%s: %0d messages open before the count", what, model.open_count));
+      sync_psn();
+      for (int q = from; q < to && qs.size() < 1024; q++)
+        if (usable(q))
+          qs.push_back(q);
+      if (qs.size() < 1024)
+        die($sformatf("%s: only %0d usable QPs", what, qs.size()));
+      foreach (qs[i])
+        tp.add_packet(qs[i], K_FIRST, 128, 1024, 0);
+      avoid_collide = 1;
+      gen_mode = G_STREAMS;
+      wait_open(1024, 4000, what);
+      wait_quiet();
+      foreach (seen[i])
+        seen[i] = 0;
+      foreach (qs[i]) begin
+        int id = model.tc_msg[qs[i]];
+        if (seen[id])
+          die($sformatf("%s: identifier %0d granted twice", what, id));
+        seen[id] = 1;
+      end
+      foreach (qs[i])
+        tp.add_packet(qs[i], K_LAST, 128, 0, 32'hCE00_0000 + qs[i]);
+      wait_quiet();
+      gen_mode = G_NONE;
+      if (model.open_count != 0)
+        die($sformatf("%s: %0d messages open after closing", what, model.open_count));
     endtask
 
     // ========================================================================
@@ -824,13 +1068,14 @@ package rxd_bench_pkg;
       wait_quiet();
       check_counters();
 
-      // WBUF is possible under the exact buffer rule, though rare
+      // lane collisions are the only defers of this workload
       other = 0;
       for (int c = 1; c <= 12; c++)
-        if (c != R_COLLIDE && c != R_WBUF)
+        if (c != R_COLLIDE)
           other += model.stat_code[c];
       if (other != 0)
-        die($sformatf("%0d workload headers deferred for a reason other than COLLIDE or WBUF", other));
+        die($sformatf("%0d workload headers deferred for a reason other than COLLIDE, %0d of them WBUF",
+                      other, model.stat_code[R_WBUF]));
       rate = 1000.0 * win_accepted / window;
       $display("workload: %0d accepted in %0d cycles, %0d COLLIDE, %0d WBUF, %0d resends waiting at most",
                win_accepted, window, model.stat_code[R_COLLIDE], model.stat_code[R_WBUF], max_pending_retry);
@@ -974,6 +1219,100 @@ package rxd_bench_pkg;
       need(model.stat_code[R_PSN], 50, "PSN defer");
       need(model.stat_code[R_DOMAIN], 50, "DOMAIN defer");
       need(model.stat_code[R_STATE], 20, "STATE defer");
+
+      // kind against the open state, and no identifier leaked
+      for (int s = 16; s < 64; s++)
+        setup_srq(s);
+      for (int q = 64; q < 1200; q++)
+        setup_qp(q, 24'(q * 5));
+      wait_updates();
+      close_all(0, 64);
+      psn_state_cases();
+      check_counters();
+    endtask
+
+
+    // A middle packet on a closed QP whose last identifier another QP now
+    // owns, and first packets on a QP with an open message.
+    task psn_state_cases();
+      int q;
+      int r;
+      int x;
+      int t;
+      int next;
+      int hunt [$];
+      int tags [$];
+      bit [127:0] c;
+
+      take_spare(0, 32, -1, q);
+      single(q, K_FIRST, 128, 1024, -1, "S2 first packet", t);
+      x = oc_res[t][34:25];
+      single(q, K_LAST, 128, 0, -1, "S2 last packet", t);
+
+      // first packets on other QPs until one is granted the freed identifier
+      r = -1;
+      next = 64;
+      while (r < 0 && hunt.size() < 1024) begin
+        tags.delete();
+        for (int k = 0; k < 32; k++) begin
+          while (!usable(next))
+            next++;
+          hunt.push_back(next);
+          push0(hdr(next, K_FIRST, model.tc_epsn[next], 256, 1024), t);
+          tags.push_back(t);
+          next++;
+        end
+        push_gap(2);
+        flush();
+        foreach (tags[i]) begin
+          expect_code(tags[i], -1, "S2 first packet of another QP");
+          if (oc_res[tags[i]][34:25] == x)
+            r = hunt[hunt.size() - tags.size() + i];
+        end
+      end
+      if (r < 0)
+        die($sformatf("S2: identifier %0d never granted again", x));
+      tags.delete();
+      foreach (hunt[i])
+        if (hunt[i] != r) begin
+          push0(hdr(hunt[i], K_LAST, model.tc_epsn[hunt[i]], 64, 0), t);
+          tags.push_back(t);
+        end
+      push_gap(2);
+      flush();
+      foreach (tags[i])
+        expect_code(tags[i], -1, "S2 last packet of another QP");
+
+      single(q, K_MIDDLE, 100, 0, R_STATE, "S2 middle packet with no open message", t);
+      single(q, K_LAST, 100, 0, R_STATE, "S2 last packet with no open message", t);
+      single(r, K_MIDDLE, 100, 0, -1, "S2 middle packet of the owner", t);
+      expect_msg(t, x, "S2 middle packet of the owner");
+      expect_offset(t, 256, "S2 middle packet of the owner");
+
+      tags.delete();
+      for (int k = 0; k < 6; k++) begin
+        push0(hdr(r, K_FIRST, model.tc_epsn[r], 128, 1024), t);
+        tags.push_back(t);
+      end
+      for (int k = 0; k < 3; k++) begin
+        push_gap(3);
+        push0(hdr(r, (k == 1) ? K_ONLY : K_FIRST, model.tc_epsn[r], 128, 1024), t);
+        tags.push_back(t);
+      end
+      push_gap(2);
+      flush();
+      foreach (tags[i])
+        expect_code(tags[i], R_STATE, "S2 first packet inside a message");
+      next = cycle;
+      single(r, K_LAST, 50, 0, -1, "S2 last packet of the owner", t);
+      expect_msg(t, x, "S2 last packet of the owner");
+      expect_offset(t, 356, "S2 last packet of the owner");
+      wait_cycles(10);
+      completion_of(r, next, c);
+      if (c[67:36] != 32'd406 || c[1])
+        die($sformatf("S2: completion of the owner %h, expected 406 bytes", c));
+      census(0, 1200, "S2 every identifier after the STATE defers");
+      passed("S2 packet kind against the open state");
     endtask
 
     // ========================================================================
@@ -1152,12 +1491,149 @@ package rxd_bench_pkg;
       wait_quiet();
       gen_mode = G_NONE;
 
+      // middle and last packets take the SRQ of their message
+      begin
+        int         q;
+        int         s;
+        int         s2;
+        int         tags [3];
+        int         mark;
+        bit [23:0]  e;
+        bit [127:0] c;
+        sync_psn();
+        take_spare(0, 128, -1, q);
+        s = tp.srqn[q];
+        s2 = other_srq(q);
+        e = model.tc_epsn[q];
+        mark = cycle;
+        push0(make_header(q[11:0], 10'(s), e, K_FIRST, 14'd400, 32'd1000, 32'h6600_0001), tags[0]);
+        push_gap(2);
+        push0(make_header(q[11:0], 10'(s2), e + 1, K_MIDDLE, 14'd300, 32'd0, 32'h6600_0002), tags[1]);
+        push_gap(2);
+        push0(make_header(q[11:0], 10'(s2), e + 2, K_LAST, 14'd300, 32'd0, 32'h6600_0003), tags[2]);
+        push_gap(2);
+        flush();
+        for (int k = 0; k < 3; k++) begin
+          expect_code(tags[k], -1, $sformatf("packet %0d of a message with two SRQ numbers", k));
+          if (oc_res[tags[k]][24:15] != s || oc_res[tags[k]][92:81] != model.srq_cq[s] ||
+              oc_res[tags[k]][113:93] != model.srq_pool[s])
+            die($sformatf("packet %0d of a message on SRQ %0d: result %h", k, s, oc_res[tags[k]]));
+        end
+        wait_cycles(10);
+        completion_of(q, mark, c);
+        if (c[35:26] != s || c[13:2] != model.srq_cq[s] || c[67:36] != 32'd1000)
+          die($sformatf("completion of a message on SRQ %0d: %h", s, c));
+        sync_psn();
+        passed("result and completion carry the SRQ of the message");
+      end
+
+      for (int q = 128; q < 512; q++)
+        setup_qp(q, 24'(q * 3));
+      wait_updates();
+      message_merge_cases();
+
       check_counters();
+      need(model.stat_mc_drain_writes, 5, "message write of an identifier whose entry drains in that cycle");
       need(model.stat_code[R_MCBANK], 4, "MCBANK defer");
       need(model.stat_code[R_MCWBUF], 1, "MCWBUF defer");
       need(model.stat_kind[K_MIDDLE], 100, "accepted middle packet");
       need(model.stat_dual_first, 1, "first packets granted on both lanes in one cycle");
       need(model.stat_mc_forwards, 20, "message context forwarded");
+    endtask
+
+
+    // A middle packet whose write merges into the entry of the middle packet
+    // one cycle ahead, behind k entries of another bank. The other bank is
+    // read in every cycle so that its entries stay, and two last packets
+    // read the first bank so that the merged entry stays until a third
+    // middle packet takes it.
+    task message_merge_cases();
+      int by_bank [4][$];
+      int count [4];
+      int xb;
+      int bb;
+      int x;
+      int next_b;
+      int tags [$];
+      int t;
+      int u;
+
+      open_many(0, 512, 256, -1, "messages for the merge cases");
+      for (int q = 0; q < 512; q++)
+        if (model.tc_open[q])
+          by_bank[model.tc_msg[q] % 4].push_back(q);
+      xb = 0;
+      for (int b = 1; b < 4; b++)
+        if (by_bank[b].size() > by_bank[xb].size())
+          xb = b;
+      bb = (xb + 1) % 4;
+      for (int b = 0; b < 4; b++)
+        if (b != xb && by_bank[b].size() > by_bank[bb].size())
+          bb = b;
+      x = by_bank[xb].pop_front();
+      next_b = 0;
+
+      for (int lane = 0; lane < 2; lane++)
+        for (int k = 0; k < 7; k++) begin
+          int        bs [$];
+          int        cs [$];
+          int        d [2];
+          bit [23:0] e = model.tc_epsn[x];
+          for (int i = 0; i < k; i++)
+            bs.push_back(by_bank[bb][i]);
+          for (int i = k; i < by_bank[bb].size() && cs.size() < 3; i++)
+            if (by_bank[bb][i] % pipes != x % pipes)
+              cs.push_back(by_bank[bb][i]);
+          if (by_bank[xb].size() < 2 || cs.size() < 3)
+            die("not enough messages for the merge cases");
+          d[0] = by_bank[xb].pop_front();
+          d[1] = by_bank[xb].pop_front();
+          tags.delete();
+          for (int c = 0; c < k + 6; c++) begin
+            bit         vx = 0;
+            bit [127:0] hx = '0;
+            bit         vo = 0;
+            bit [127:0] ho = '0;
+            if (c < k) begin
+              vo = 1;
+              ho = hdr(bs[c], K_MIDDLE, model.tc_epsn[bs[c]], 64, 0);
+            end else if (c >= 3 && c < k + 3) begin
+              vo = 1;
+              ho = hdr(cs[0], K_LAST, model.tc_epsn[cs[0]], 64, 0);
+              by_bank[bb].delete(by_bank[bb].find_first_index(v) with (v == cs[0])[0]);
+              cs.delete(0);
+            end
+            if (c == k) begin
+              vx = 1;
+              hx = hdr(x, K_MIDDLE, e, 100, 0);
+            end else if (c == k + 1) begin
+              vx = 1;
+              hx = hdr(x, K_MIDDLE, e + 1, 200, 0);
+            end else if (c == k + 3 || c == k + 4) begin
+              vx = 1;
+              hx = hdr(d[c - k - 3], K_LAST, model.tc_epsn[d[c - k - 3]], 64, 0);
+            end else if (c == k + 5) begin
+              vx = 1;
+              hx = hdr(x, K_MIDDLE, e + 2, 300, 0);
+            end
+            if (lane == 0)
+              push(vx, hx, vo, ho, t, u);
+            else
+              push(vo, ho, vx, hx, t, u);
+            if (t != 0)
+              tags.push_back(t);
+            if (u != 0)
+              tags.push_back(u);
+          end
+          push_gap(2);
+          flush();
+          foreach (tags[i])
+            expect_code(tags[i], -1, $sformatf("merge case lane %0d depth %0d header %0d", lane, k, i));
+          single(x, K_MIDDLE, 50, 0, -1, "middle packet after the merge", t);
+          wait_quiet();
+        end
+      close_all(0, 512);
+      passed("message write merged deep in the buffer");
     endtask
 
     // ========================================================================
@@ -1238,9 +1714,325 @@ package rxd_bench_pkg;
       close_open(0, 1030, closed);
       wait_quiet();
       gen_mode = G_NONE;
+      exhaust_cases();
       check_counters();
       need(model.stat_code[R_NOMSG], 200, "NOMSG defer");
       need(model.stat_dual_first, 400, "first packets granted on both lanes in one cycle");
+    endtask
+
+
+    // ========================================================================
+    // Hazards at identifier exhaustion
+    // ========================================================================
+
+    // Every identifier is open on QPs below 1,024, so QPs from 1,024 on are
+    // closed, and each case frees exactly the identifiers that it needs.
+    task exhaust_cases();
+      int        q;
+      int        r;
+      int        x;
+      int        t;
+      int        u;
+      int        tg [6];
+      bit [23:0] e;
+      bit [23:0] f;
+
+      open_many(0, 1024, 1024 - model.open_count, -1, "every identifier open");
+
+      // update behind a header deferred DEP frees nothing
+      take_spare(1024, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 100, 32'hD100_0000 + q),
+                  1, hdr(q, K_FIRST, e, 128, 1024), 0, '0, tg[0], u);
+      push0(hdr(q, K_MIDDLE, e + 1, 128, 0), tg[1]);
+      push_gap(20);
+      take_spare(1024, 1100, q, r);
+      push0(hdr(r, K_FIRST, model.tc_epsn[r], 128, 1024), tg[2]);
+      push_gap(2);
+      flush();
+      expect_slot(2, "P1");
+      expect_code(tg[0], R_NOMSG, "P1 first packet with no identifier free");
+      expect_code(tg[1], R_DEP, "P1 middle packet behind it");
+      expect_code(tg[2], R_NOMSG, "P1 first packet after the update");
+      single(q, K_ONLY, 64, 64, -1, "P1 header on the updated context", t);
+      if (oc_res[t][145:114] != 32'hD100_0000 + q)
+        die("P1: result after the update carries the old key");
+      passed("P1 update behind a DEP header frees nothing");
+
+      // header forwarded from a NOMSG first packet
+      take_spare(1024, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push0(hdr(q, K_FIRST, e, 128, 1024), tg[0]);
+      push0(hdr(q, K_MIDDLE, e + 1, 128, 0), tg[1]);
+      push_gap(1);
+      push0(hdr(q, K_FIRST, e, 128, 1024), tg[2]);
+      push_gap(2);
+      flush();
+      expect_code(tg[0], R_NOMSG, "P4 first packet with no identifier free");
+      expect_code(tg[1], R_DEP, "P4 middle packet behind it");
+      expect_code(tg[2], R_NOMSG, "P4 first packet resent");
+      passed("P4 header behind a NOMSG first packet is DEP");
+
+      // identifier handed to the header one cycle behind a first packet
+      close_one(any_open(0, 1024), x);
+      take_spare(1024, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 50, 32'hD200_0000 + q),
+                  1, hdr(q, K_FIRST, e, 128, 1024), 0, '0, tg[0], u);
+      push0(hdr(q, K_MIDDLE, e + 5, 128, 0), tg[1]);
+      push_gap(20);
+      flush();
+      expect_slot(2, "P2");
+      expect_msg(tg[0], x, "P2 first packet");
+      expect_code(tg[1], R_PSN, "P2 middle packet with a wrong PSN");
+      take_spare(1024, 1100, q, r);
+      single(r, K_FIRST, 128, 1024, -1, "P2 first packet after the update", t);
+      expect_msg(t, x, "P2 identifier freed by the update");
+
+      close_one(any_open(0, 1024), x);
+      take_spare(1024, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 50, 32'hD200_0000 + q),
+                  1, hdr(q, K_FIRST, e, 300, 1024), 0, '0, tg[0], u);
+      push0(hdr(q, K_MIDDLE, e + 1, 200, 0), tg[1]);
+      push_gap(20);
+      flush();
+      expect_slot(2, "P2");
+      expect_msg(tg[0], x, "P2 first packet");
+      expect_msg(tg[1], x, "P2 middle packet one cycle behind");
+      expect_offset(tg[1], 300, "P2 middle packet one cycle behind");
+      take_spare(1024, 1100, q, r);
+      single(r, K_FIRST, 128, 1024, -1, "P2 first packet after the update", t);
+      expect_msg(t, x, "P2 identifier freed behind the middle packet");
+      passed("P2 identifier handed to the header one cycle behind");
+
+      // stage-7 bypass against the stage-8 capture
+      close_one(any_open(0, 1024), x);
+      take_spare(1024, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 50, 32'hD300_0000 + q),
+                  1, hdr(q, K_LAST, e + 7, 128, 0), 0, '0, tg[0], u);
+      push0(hdr(q, K_FIRST, e, 128, 1024), tg[1]);
+      push_gap(20);
+      flush();
+      expect_slot(2, "P3");
+      expect_code(tg[0], R_PSN, "P3 last packet with a wrong PSN");
+      expect_msg(tg[1], x, "P3 first packet");
+      take_spare(1024, 1100, q, r);
+      single(r, K_FIRST, 128, 1024, -1, "P3 first packet after the update", t);
+      expect_msg(t, x, "P3 identifier freed by the update");
+
+      close_one(any_open(0, 1024), x);
+      take_spare(1024, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push0(hdr(q, K_LAST, e + 7, 128, 0), tg[0]);
+      push0(hdr(q, K_FIRST, e, 300, 1024), tg[1]);
+      push0(hdr(q, K_MIDDLE, e + 1, 128, 0), tg[2]);
+      push_gap(2);
+      flush();
+      expect_code(tg[0], R_PSN, "P3 last packet with a wrong PSN");
+      expect_msg(tg[1], x, "P3 first packet");
+      expect_msg(tg[2], x, "P3 middle packet two cycles behind the deferred last packet");
+      expect_offset(tg[2], 300, "P3 middle packet two cycles behind the deferred last packet");
+      passed("P3 stage-7 bypass wins over the stage-8 capture");
+
+      // update over an open message, two cycles behind its first packet
+      close_one(any_open(0, 1024), x);
+      take_spare(1024, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push0(hdr(q, K_FIRST, e, 128, 1024), tg[0]);
+      push_gap(1);
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 50, 32'hD400_0000 + q), 0, '0, 0, '0, t, u);
+      push_gap(20);
+      flush();
+      expect_msg(tg[0], x, "M3 first packet");
+      take_spare(1024, 1100, q, r);
+      single(r, K_FIRST, 128, 1024, -1, "M3 first packet after the update", t);
+      expect_msg(t, x, "M3 identifier freed by the update");
+      single(q, K_ONLY, 64, 64, -1, "M3 only packet on the replaced context", t);
+      passed("M3 update over an open message frees its identifier");
+
+      // a stray middle packet on an identifier that another QP now owns
+      close_one(any_open(0, 1024), x);
+      take_spare(1024, 1100, -1, q);
+      single(q, K_FIRST, 128, 1024, -1, "M1 first packet", t);
+      expect_msg(t, x, "M1 first packet");
+      single(q, K_LAST, 128, 0, -1, "M1 last packet", t);
+      take_spare(1024, 1100, q, r);
+      single(r, K_FIRST, 256, 1024, -1, "M1 first packet of another QP", t);
+      expect_msg(t, x, "M1 identifier reused");
+      single(q, K_MIDDLE, 100, 0, R_STATE, "M1 middle packet with no open message", t);
+      f = model.tc_epsn[r];
+      for (int k = 0; k < 4; k++)
+        push0(hdr(r, K_FIRST, f, 128, 1024), tg[k]);
+      push_gap(2);
+      flush();
+      for (int k = 0; k < 4; k++)
+        expect_code(tg[k], R_STATE, "M1 first packet inside a message");
+      single(r, K_MIDDLE, 100, 0, -1, "M1 middle packet of the owner", t);
+      expect_msg(t, x, "M1 middle packet of the owner");
+      expect_offset(t, 256, "M1 middle packet of the owner");
+      u = cycle;
+      single(r, K_LAST, 50, 0, -1, "M1 last packet of the owner", t);
+      expect_offset(t, 356, "M1 last packet of the owner");
+      wait_cycles(10);
+      begin
+        bit [127:0] c;
+        completion_of(r, u, c);
+        if (c[67:36] != 32'd406 || c[1])
+          die($sformatf("M1: completion of the owner %h, expected 406 bytes", c));
+      end
+      passed("M1 stray middle packet on a reused identifier");
+
+      close_all(0, 1100);
+      exhaust_queues();
+    endtask
+
+
+    // With every identifier open, four identifiers of each bank fill its
+    // queue and a sparse pattern of rows goes back to the free map, which the
+    // search then hands out in order.
+    task exhaust_map();
+      int owner [1024];
+      int order [$];
+      int tags [$];
+      int t;
+      int offsets [4][3] = '{'{3, 8, 13}, '{1, 6, 11}, '{0, 5, 15}, '{2, 7, 12}};
+      int fillers [4] = '{4, 9, 10, 14};
+      bit seen [1024];
+
+      open_many(0, 1100, 1024, -1, "every identifier open");
+      foreach (owner[i])
+        owner[i] = -1;
+      for (int q = 0; q < 1100; q++)
+        if (model.tc_open[q])
+          owner[model.tc_msg[q]] = q;
+
+      // queue fillers from the last group, then the pattern
+      for (int b = 0; b < 4; b++)
+        foreach (fillers[k])
+          order.push_back(((240 + fillers[k]) * 4 + b));
+      foreach (order[i]) begin
+        int q = owner[order[i]];
+        push0(hdr(q, K_LAST, model.tc_epsn[q], 128, 0), t);
+        tags.push_back(t);
+      end
+      push_gap(4);
+      order.delete();
+      for (int g = 0; g < 16; g++)
+        for (int b = 0; b < 4; b++)
+          for (int k = 0; k < 3; k++)
+            order.push_back(((16 * g + offsets[b][k]) * 4 + b));
+      foreach (order[i]) begin
+        int q = owner[order[i]];
+        push0(hdr(q, K_LAST, model.tc_epsn[q], 128, 0), t);
+        tags.push_back(t);
+      end
+      push_gap(2);
+      flush();
+      foreach (tags[i])
+        expect_code(tags[i], -1, "last packet freeing a chosen identifier");
+      wait_quiet();
+
+      open_many(0, 1100, tags.size(), -1, "identifiers from the free map");
+      foreach (seen[i])
+        seen[i] = 0;
+      for (int q = 0; q < 1100; q++)
+        if (model.tc_open[q]) begin
+          if (seen[model.tc_msg[q]])
+            die($sformatf("identifier %0d open twice", model.tc_msg[q]));
+          seen[model.tc_msg[q]] = 1;
+        end
+      close_all(0, 1100);
+      passed("free map searched in row order");
+    endtask
+
+    // Identifiers freed into bank queues that the search has filled.
+    task exhaust_queues();
+      int hold [$];
+      int pair [$];
+      int rest [$];
+      int used [4096];
+      int tags [$];
+      int t;
+      int u;
+
+      open_many(0, 1100, 1024, -1, "every identifier open");
+      foreach (used[q])
+        used[q] = 0;
+
+      // 100 messages of bank 0, in turn over the pipes
+      for (int p = 0; hold.size() < 100; p = (p + 1) % pipes) begin
+        int found = 0;
+        for (int q = p; q < 1100 && !found; q += pipes)
+          if (model.tc_open[q] && !used[q] && model.tc_msg[q] % 4 == 0) begin
+            hold.push_back(q);
+            used[q] = 1;
+            found = 1;
+          end
+        if (!found && p == pipes - 1 && hold.size() < 100)
+          for (int q = 0; q < 1100 && hold.size() < 100; q++)
+            if (model.tc_open[q] && !used[q] && model.tc_msg[q] % 4 == 0) begin
+              hold.push_back(q);
+              used[q] = 1;
+            end
+      end
+
+      // 32 pairs of messages in other banks, apart in pipe and bank
+      for (int q = 0; q < 1100 && pair.size() < 64; q++)
+        if (model.tc_open[q] && !used[q] && model.tc_msg[q] % 4 != 0) begin
+          if (pair.size() % 2 == 0) begin
+            pair.push_back(q);
+            used[q] = 1;
+          end else begin
+            int a = pair[pair.size() - 1];
+            if (q % pipes != a % pipes && model.tc_msg[q] % 4 != model.tc_msg[a] % 4) begin
+              pair.push_back(q);
+              used[q] = 1;
+            end
+          end
+        end
+      if (pair.size() < 64)
+        die("not enough message pairs apart in pipe and bank");
+
+      // close the rest, then let the search fill every queue
+      sync_psn();
+      for (int q = 0; q < 1100; q++)
+        if (model.tc_open[q] && !used[q])
+          tp.add_packet(q, K_LAST, 128, 0, 32'hE100_0000 + q);
+      avoid_collide = 1;
+      gen_mode = G_STREAMS;
+      wait_quiet();
+      gen_mode = G_NONE;
+      wait_cycles(150);
+
+      // 64 last packets on both lanes in consecutive cycles
+      for (int i = 0; i < 64; i += 2) begin
+        push(1, hdr(pair[i], K_LAST, model.tc_epsn[pair[i]], 128, 0),
+             1, hdr(pair[i + 1], K_LAST, model.tc_epsn[pair[i + 1]], 128, 0), t, u);
+        tags.push_back(t);
+        tags.push_back(u);
+      end
+      push_gap(2);
+      flush();
+      foreach (tags[i])
+        expect_code(tags[i], -1, $sformatf("M2 last packet %0d", i));
+      tags.delete();
+      passed("M2 freed identifiers meet full queues");
+
+      // 100 last packets of one bank with no first packet between them
+      foreach (hold[i]) begin
+        push0(hdr(hold[i], K_LAST, model.tc_epsn[hold[i]], 128, 0), t);
+        tags.push_back(t);
+      end
+      push_gap(2);
+      flush();
+      foreach (tags[i])
+        expect_code(tags[i], -1, $sformatf("S3 last packet %0d of bank 0", i));
+      wait_quiet();
+      census(0, 1100, "S3 every identifier after the bank-0 last packets");
+      passed("S3 freed identifiers meet full bank queues");
+      exhaust_map();
     endtask
 
     // ========================================================================
@@ -1302,6 +2094,8 @@ package rxd_bench_pkg;
       setup_all_srqs(64);
       for (int q = 0; q < 64; q++)
         setup_qp(q, 24'(q * 10));
+      for (int q = 64; q < 1100; q++)
+        setup_qp(q, 24'(q));
       wait_updates();
 
       // target-context update with no free slot: lane 0 goes to its pipe
@@ -1439,6 +2233,183 @@ package rxd_bench_pkg;
       end
       flush();
       wait_quiet();
+      update_cases();
+      check_counters();
+    endtask
+
+
+    // ========================================================================
+    // Update slots, SRQ races and identifiers freed by updates
+    // ========================================================================
+
+    function int qp_in_pipe(int p, int from, int avoid [$]);
+      for (int q = from; q < 1100; q++)
+        if (q % pipes == p && usable(q) && !(q inside {avoid}))
+          return q;
+      return -1;
+    endfunction
+
+    // Headers to the pipe of q from the cycle in which its update is taken:
+    // lane 1 only (lanes 1), or the lanes in turn with lane 1 (lanes 0) or
+    // lane 0 (lanes 2) in cycle a + 9, whose header the update displaces.
+    task update_waits(int q, int lanes, string label);
+      int        others [$];
+      int        avoid [$];
+      bit [23:0] psn [$];
+      int        tags [15];
+      int        t;
+      int        u;
+      bit [23:0] e = model.tc_epsn[q];
+      bit [31:0] old_key = model.tc_key[q];
+      bit [31:0] new_key = 32'hB100_0000 + q;
+
+      avoid.push_back(q);
+      for (int i = 0; i < 5; i++) begin
+        int o = qp_in_pipe(q % pipes, 64, avoid);
+        if (o < 0)
+          die($sformatf("%s: not enough QPs in pipe %0d", label, q % pipes));
+        others.push_back(o);
+        avoid.push_back(o);
+        psn.push_back(model.tc_epsn[o]);
+      end
+      for (int k = 0; k < 15; k++) begin
+        bit [127:0] h;
+        int         lane = (lanes == 1) ? 1 : (k + lanes / 2) % 2;
+        if (k == 8)
+          h = hdr(q, K_ONLY, e, 64, 64);
+        else if (k == 11)
+          h = hdr(q, K_ONLY, e + 1000, 64, 64);
+        else if (k == 9)
+          h = hdr(others[4], K_ONLY, psn[4], 64, 64);
+        else begin
+          h = hdr(others[k % 4], K_ONLY, psn[k % 4], 64, 64);
+          psn[k % 4]++;
+        end
+        if (k == 0)
+          push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 1000, new_key),
+                      lane == 0, h, lane == 1, h, t, u);
+        else if (lane == 0)
+          push0(h, t);
+        else
+          push1(h, u);
+        tags[k] = (lane == 0) ? t : u;
+      end
+      push_gap(2);
+      flush();
+      expect_slot(9, label);
+      for (int k = 0; k < 15; k++)
+        expect_code(tags[k], (k == 9) ? R_COLLIDE : -1, $sformatf("%s header %0d", label, k));
+      if (oc_res[tags[8]][145:114] != old_key || oc_res[tags[11]][145:114] != new_key)
+        die($sformatf("%s: keys %h and %h around the slot", label, oc_res[tags[8]][145:114], oc_res[tags[11]][145:114]));
+      wait_cycles(20);
+      if (upd_rise == NEVER || upd_rise > upd_mark + 25)
+        die($sformatf("%s: upd_ready rose in cycle %0d, update taken in cycle %0d", label, upd_rise, upd_mark));
+    endtask
+
+    task update_cases();
+      int        q;
+      int        r;
+      int        t;
+      int        u;
+      int        tg [4];
+      int        freed;
+      bit [23:0] e;
+
+      sync_psn();
+      wait_quiet();
+
+      // SRQ update racing headers: old cq before the slot, new cq after it
+      begin
+        int        s = 7;
+        int        avoid [$];
+        bit [11:0] old_cq = model.srq_cq[s];
+        for (int i = 0; i < 1100; i++)
+          if (i % 8 == s % 8 && usable(i) && model.tc_domain[i] == model.srq_domain[s]) begin
+            q = i;
+            break;
+          end
+        // a QP of another pipe is moved into the domain of the SRQ
+        r = qp_in_pipe((q + 1) % pipes, 64, avoid);
+        if (r < 0)
+          die("P5: no QP in a second pipe");
+        upd_q.push_back(make_tc_update(r[11:0], 1'b1, model.srq_domain[s], model.tc_epsn[r], 32'hC600_0000 + r));
+        wait_updates();
+        e = model.tc_epsn[q];
+        push_update(make_srq_update(10'(s), 1'b1, model.srq_domain[s], 12'h7C2, 21'h1C_2C2C), 0, '0, 0, '0, t, u);
+        push0(make_header(q[11:0], 10'(s), e, K_ONLY, 14'd64, 32'd64, 32'h5500_0001), tg[0]);
+        push_gap(1);
+        push(1, make_header(q[11:0], 10'(s), e + 1, K_ONLY, 14'd64, 32'd64, 32'h5500_0002),
+             1, make_header(r[11:0], 10'(s), model.tc_epsn[r], K_ONLY, 14'd64, 32'd64, 32'h5500_0003), tg[1], tg[2]);
+        push_gap(2);
+        flush();
+        expect_slot(2, "P5");
+        for (int k = 0; k < 3; k++)
+          expect_code(tg[k], -1, $sformatf("P5 header %0d", k));
+        if (oc_res[tg[0]][92:81] != old_cq)
+          die($sformatf("P5: header before the slot has cq %h, expected %h", oc_res[tg[0]][92:81], old_cq));
+        for (int k = 1; k < 3; k++)
+          if (oc_res[tg[k]][92:81] != 12'h7C2 || oc_res[tg[k]][113:93] != 21'h1C_2C2C)
+            die($sformatf("P5: header after the slot has cq %h pool %h", oc_res[tg[k]][92:81], oc_res[tg[k]][113:93]));
+        passed("P5 SRQ update racing a header");
+      end
+
+      // updates waiting behind headers to one pipe
+      take_spare(64, 1100, -1, q);
+      update_waits(q, 1, "U1");
+      passed("U1 update waits behind lane 1 headers");
+      take_spare(64, 1100, -1, q);
+      update_waits(q, 0, "S6 lanes in turn, lane 1 displaced");
+      take_spare(64, 1100, -1, q);
+      update_waits(q, 2, "S6 lanes in turn, lane 0 displaced");
+      passed("S6 update waits at most 8 header cycles");
+
+      // updates over open messages, in order behind the QP's headers
+      freed = model.stat_free_by_update;
+      take_spare(64, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 40, 32'hB200_0000 + q),
+                  1, hdr(q, K_FIRST, e, 128, 1024), 0, '0, tg[0], u);
+      push_gap(20);
+      flush();
+      expect_slot(2, "S5 two cycles behind a first packet");
+      expect_code(tg[0], -1, "S5 first packet two cycles ahead");
+      single(q, K_LAST, 64, 0, R_STATE, "S5 last packet after the update", t);
+
+      take_spare(64, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 40, 32'hB200_0000 + q),
+                  1, hdr(q, K_FIRST, e, 128, 1024), 0, '0, tg[0], u);
+      push0(hdr(q, K_MIDDLE, e + 1, 128, 0), tg[1]);
+      push_gap(20);
+      flush();
+      expect_slot(2, "S5 one cycle behind a middle packet");
+      expect_code(tg[0], -1, "S5 first packet");
+      expect_code(tg[1], -1, "S5 middle packet one cycle ahead");
+      single(q, K_LAST, 64, 0, R_STATE, "S5 last packet after the update", t);
+
+      take_spare(64, 1100, -1, q);
+      e = model.tc_epsn[q];
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 40, 32'hB200_0000 + q), 0, '0, 0, '0, t, u);
+      push0(hdr(q, K_FIRST, e, 128, 1024), tg[0]);
+      push_gap(20);
+      flush();
+      expect_slot(2, "S5 one cycle behind a first packet");
+      expect_code(tg[0], -1, "S5 first packet one cycle ahead");
+      single(q, K_LAST, 64, 0, R_STATE, "S5 last packet after the update", t);
+
+      take_spare(64, 1100, -1, q);
+      single(q, K_FIRST, 128, 1024, -1, "S5 first packet", t);
+      e = model.tc_epsn[q];
+      push_update(make_tc_update(q[11:0], 1'b1, qp_domain(q), e + 40, 32'hB200_0000 + q), 0, '0, 0, '0, t, u);
+      push0(hdr(q, K_LAST, e, 128, 0), tg[0]);
+      push_gap(20);
+      flush();
+      expect_slot(2, "S5 one cycle behind a last packet");
+      expect_code(tg[0], -1, "S5 last packet one cycle ahead");
+      if (model.stat_free_by_update - freed != 3)
+        die($sformatf("model: %0d identifiers freed by updates, 3 expected", model.stat_free_by_update - freed));
+      census(0, 1100, "S5 every identifier after the updates");
+      passed("S5 update frees an open message in order");
     endtask
 
     // ========================================================================
@@ -1480,6 +2451,70 @@ package rxd_bench_pkg;
       expect_code(t, code, what);
       if (code == -1)
         tp.psn[q]++;
+    endtask
+
+
+    // Two core-register reads with a gap of one to twelve ring cycles. The
+    // second read is answered busy in place while the first is in progress,
+    // and is served, with an empty slot in its place, once the first response
+    // has left.
+    task ring_back_to_back();
+      int served = 0;
+      int busy = 0;
+      while (acc_busy)
+        @(ring_tick);
+      repeat (4) @(ring_tick);
+      ring_free = 1;
+      for (int gap = 1; gap <= 12; gap++) begin
+        bit [49:0] first = make_flit(6'd0, 1'b0, 1'b0, 8'h10, 32'h0000_1111, 2'd0);
+        bit [49:0] second = make_flit(6'd0, 1'b0, 1'b0, 8'h15, 32'h0000_2222, 2'd0);
+        int        first_at = -1;
+        int        second_at = -1;
+        int        busy_at = -1;
+        int        slot;
+        ring_log.delete();
+        ring_log_cycle.delete();
+        ring_in_cycle.delete();
+        @(ring_tick);
+        ring_send_q.push_back(first);
+        repeat (gap) @(ring_tick);
+        ring_send_q.push_back(second);
+        repeat (40) @(ring_tick);
+        if (ring_in_cycle.size() != 2)
+          die("back-to-back reads: requests not sent");
+        slot = ring_in_cycle[1] + 2;
+        foreach (ring_log[i]) begin
+          bit [49:0] f = ring_log[i];
+          if (f[47] && f[39:32] == 8'h10 && f[49:48] == 2'd0 && f[31:0] == model.cnt_accepted && first_at < 0)
+            first_at = ring_log_cycle[i];
+          else if (f[47] && f[39:32] == 8'h15 && f[49:48] == 2'd0 && f[31:0] == model.cnt_upd_applied && second_at < 0)
+            second_at = ring_log_cycle[i];
+          else if (f == {2'd2, 1'b1, second[46:0]} && busy_at < 0)
+            busy_at = ring_log_cycle[i];
+          else
+            die($sformatf("back-to-back reads %0d ring cycles apart: flit %h in ring cycle %0d", gap, f, ring_log_cycle[i]));
+        end
+        if (first_at < 0 || (second_at < 0) == (busy_at < 0))
+          die($sformatf("back-to-back reads %0d ring cycles apart: responses in ring cycles %0d, %0d, busy %0d",
+                        gap, first_at, second_at, busy_at));
+        if (busy_at >= 0 && (busy_at != slot || first_at < busy_at))
+          die($sformatf("back-to-back reads %0d ring cycles apart: busy answer in ring cycle %0d, slot %0d, first response %0d",
+                        gap, busy_at, slot, first_at));
+        if (second_at >= 0 && first_at >= slot)
+          die($sformatf("back-to-back reads %0d ring cycles apart: second read served while the first response waited",
+                        gap));
+        if (busy_at >= 0)
+          busy++;
+        else
+          served++;
+      end
+      ring_free = 0;
+      for (int i = 0; i < 4; i++) begin
+        exp_fwd_v[i] = 0;
+        exp_empty[i] = 0;
+      end
+      need(busy, 1, "busy answer to a read behind another");
+      need(served, 1, "read served right behind another");
     endtask
 
     task ring_tests();
@@ -1543,8 +2578,19 @@ package rxd_bench_pkg;
         acc_done = 0;
       end
 
-      // counters load on a write, threshold reset value
+      ring_back_to_back();
+
+      // counters load on a write, every bit both ways, threshold reset value
       ring_check(8'h20, "ECC_THRESHOLD");
+      for (int a = 8'h10; a <= 8'h15; a++) begin
+        bit [31:0] saved;
+        ring_read(8'(a), saved);
+        ring_write(8'(a), 32'hA5C3_5A3C ^ 32'(a));
+        ring_check(8'(a), "counter after a write");
+        ring_write(8'(a), ~(32'hA5C3_5A3C ^ 32'(a)));
+        ring_check(8'(a), "counter after a write");
+        ring_write(8'(a), saved);
+      end
       ring_write(8'h10, 32'd1000);
       ring_check(8'h10, "HDR_ACCEPTED");
       ring_write(8'h12, 32'hFFFF_FFFE);
@@ -1557,6 +2603,8 @@ package rxd_bench_pkg;
 
       setup_all_srqs(64);
       for (int q = 0; q < 64; q++)
+        setup_qp(q, 24'(q * 3));
+      for (int q = 64; q < 1200; q++)
         setup_qp(q, 24'(q * 3));
       for (int q = 56; q < 64; q++)
         upd_q.push_back(make_tc_update(q[11:0], 1'b1, 16'h01FF, tp.psn[q], 32'hC000_0000 + q));
@@ -1679,8 +2727,192 @@ package rxd_bench_pkg;
 
       wait_quiet();
       check_counters();
+      ecc_cases();
+      check_counters();
       need(model.stat_err_results, 4, "error result");
       need(model.stat_err_completions, 2, "error completion");
+    endtask
+
+
+    function int other_srq(int q);
+      for (int s = 0; s < 64; s++)
+        if (s != tp.srqn[q] && model.srq_valid[s] && model.srq_err[s] == 2'd0 &&
+            model.srq_domain[s] == model.tc_domain[q])
+          return s;
+      return -1;
+    endfunction
+
+    task ecc_cases();
+      int         q;
+      int         r;
+      int         x;
+      int         s2;
+      int         t;
+      int         u;
+      int         mark;
+      int         tags [$];
+      bit [31:0]  counted;
+      bit [127:0] c;
+
+      // a correctable error in the word that an update replaces is not counted
+      take_spare(0, 56, -1, q);
+      inject(0, 0);
+      upd_q.push_back(make_tc_update(q[11:0], 1'b1, qp_domain(q), model.tc_epsn[q], 32'hC100_0000 + q));
+      wait_updates();
+      wait_cycles(20);
+      injected();
+      if (model.tc_err[q] != 2'd1)
+        die("model: the update did not take the injected error");
+      counted = model.cnt_corrected;
+      upd_q.push_back(make_tc_update(q[11:0], 1'b1, qp_domain(q), model.tc_epsn[q], 32'hC200_0000 + q));
+      wait_updates();
+      wait_cycles(20);
+      ring_check(8'h13, "ECC_CORRECTED after an update over a corrected word");
+      if (model.cnt_corrected != counted)
+        die("model: an update read was counted");
+      single(q, K_ONLY, 64, 64, -1, "header on the rewritten word", t);
+      ring_check(8'h13, "ECC_CORRECTED");
+      passed("update read of a corrected word not counted");
+
+      // an injected error reaches the macro, not the write-buffer entry
+      take_spare(0, 56, q, r);
+      inject(0, 1);
+      push0(hdr(r, K_ONLY, model.tc_epsn[r], 64, 64), tags[0]);
+      push_gap(5);
+      push0(hdr(r, K_ONLY, model.tc_epsn[r] + 1, 64, 64), t);
+      push_gap(2);
+      flush();
+      injected();
+      expect_code(tags[0], -1, "write-back that takes the error");
+      expect_code(t, -1, "header that takes the entry from the write buffer");
+      tags.delete();
+      take_spare(0, 56, q, r);
+      inject(0, 1);
+      single(r, K_ONLY, 64, 64, -1, "write-back that takes the error", t);
+      wait_cycles(20);
+      injected();
+      single(r, K_ONLY, 64, 64, R_ECC, "header that reads the drained entry", t);
+      upd_q.push_back(make_tc_update(r[11:0], 1'b1, qp_domain(r), model.tc_epsn[r], 32'hC300_0000 + r));
+      wait_updates();
+      single(r, K_ONLY, 64, 64, -1, "header after the update", t);
+
+      // In every bank of every pipe, an entry drains in the cycle after its
+      // write, so a header seven cycles behind its writer reads the macro.
+      for (int p = 0; p < pipes; p++)
+        for (int b = 0; b < model.banks; b++) begin
+          r = -1;
+          for (int i = p; i < 1200 && r < 0; i += pipes)
+            if (model.bank_of(i) == b && usable(i))
+              r = i;
+          if (r < 0)
+            die($sformatf("no usable QP in bank %0d of pipe %0d", b, p));
+          inject(0, 1);
+          push0(hdr(r, K_ONLY, model.tc_epsn[r], 64, 64), tags[0]);
+          push_gap(6);
+          push0(hdr(r, K_ONLY, model.tc_epsn[r] + 1, 64, 64), t);
+          push_gap(2);
+          flush();
+          injected();
+          expect_code(tags[0], -1, "write-back that takes the error");
+          expect_code(t, R_ECC, $sformatf("header that reads the drained entry in bank %0d of pipe %0d", b, p));
+          upd_q.push_back(make_tc_update(r[11:0], 1'b1, qp_domain(r), model.tc_epsn[r], 32'hC300_0000 + r));
+          wait_updates();
+        end
+      passed("injected error seen through the macro only");
+
+      // a message read that takes the word of a write still in stage 10 is
+      // not counted, for a correctable and for an uncorrectable word
+      for (int dbl = 0; dbl < 2; dbl++) begin
+        bit [31:0] corrected;
+        bit [31:0] uncorrected;
+        wait_quiet();
+        corrected = model.cnt_corrected;
+        uncorrected = model.cnt_uncorrected;
+        take_spare(0, 56, -1, q);
+        inject(2, dbl[0]);
+        single(q, K_FIRST, 300, 1200, -1, "first packet whose write takes the error", t);
+        wait_cycles(20);
+        injected();
+        push0(hdr(q, K_MIDDLE, model.tc_epsn[q], 300, 0), tags[0]);
+        push_gap(2);
+        push0(hdr(q, K_MIDDLE, model.tc_epsn[q] + 1, 300, 0), t);
+        push_gap(2);
+        flush();
+        expect_code(tags[0], -1, "middle packet that reads the error");
+        expect_code(t, -1, "middle packet three cycles behind it");
+        if (oc_res[t][0] != dbl[0])
+          die($sformatf("middle packet three cycles behind an error read: error bit %0d", oc_res[t][0]));
+        if (model.cnt_corrected - corrected != 32'(1 - dbl) || model.cnt_uncorrected - uncorrected != 32'(dbl))
+          die($sformatf("model: message reads behind a stage-10 write counted, %0d corrected and %0d uncorrected", model.cnt_corrected - corrected, model.cnt_uncorrected - uncorrected));
+        ring_check(8'h13, "ECC_CORRECTED after reads behind a stage-10 write");
+        ring_check(8'h14, "ECC_UNCORRECTED after reads behind a stage-10 write");
+        single(q, K_LAST, 300, 0, -1, "last packet", t);
+        tags.delete();
+      end
+      passed("message read behind a write in stage 10 not counted");
+
+      // uncorrectable message word with no credit left
+      take_spare(0, 56, -1, q);
+      take_spare(0, 56, q, r);
+      s2 = other_srq(q);
+      if (s2 < 0)
+        die("S4: no second SRQ in the domain of the QP");
+      open_many(64, 1200, 1023 - model.open_count, -1, "all identifiers but one open");
+      inject(2, 1);
+      single(q, K_FIRST, 300, 900, -1, "S4 first packet", t);
+      x = oc_res[t][34:25];
+      wait_cycles(20);
+      injected();
+
+      cpl_mode = CPL_LOW;
+      tags.delete();
+      for (int i = 0; i < 1200 && tags.size() < 32; i++)
+        if (i != q && i != r && usable(i)) begin
+          push0(hdr(i, K_ONLY, model.tc_epsn[i], 64, 64), t);
+          tags.push_back(t);
+        end
+      if (tags.size() < 32)
+        die("S4: not enough QPs to take every credit");
+      push_gap(2);
+      flush();
+      foreach (tags[i])
+        expect_code(tags[i], -1, "S4 only packet taking a credit");
+      if (model.credits != 0)
+        die($sformatf("model: %0d credits left", model.credits));
+      mark = cycle;
+      push0(make_header(q[11:0], 10'(s2), model.tc_epsn[q], K_MIDDLE, 14'd300, 32'd0, 32'h4400_0001), t);
+      push_gap(2);
+      flush();
+      expect_msg(t, x, "S4 middle packet on an uncorrectable word");
+      if (!oc_res[t][0])
+        die("S4: middle packet result without the error bit");
+      single(r, K_FIRST, 128, 1024, R_NOMSG, "S4 first packet while the failed message is open", t);
+      push0(make_header(q[11:0], 10'(s2), model.tc_epsn[q], K_LAST, 14'd300, 32'd0, 32'h4400_0002), t);
+      push_gap(2);
+      flush();
+      expect_code(t, R_CREDIT, "S4 last packet with no credit");
+
+      cpl_mode = CPL_HIGH;
+      wait_quiet();
+      if (completions_of(q, mark) != 0)
+        die("S4: completion sent for the middle packet");
+      mark = cycle;
+      push0(make_header(q[11:0], 10'(s2), model.tc_epsn[q], K_LAST, 14'd300, 32'd0, 32'h4400_0003), t);
+      push_gap(2);
+      flush();
+      expect_msg(t, x, "S4 last packet of the failed message");
+      if (!oc_res[t][0] || oc_res[t][24:15] != s2 || oc_res[t][92:81] != model.srq_cq[s2])
+        die($sformatf("S4: last packet result %h", oc_res[t]));
+      wait_cycles(10);
+      completion_of(q, mark, c);
+      if (!c[1] || c[67:36] != 0 || c[35:26] != s2 || c[13:2] != model.srq_cq[s2] || c[99:68] != 32'h4400_0003)
+        die($sformatf("S4: completion %h, expected an error completion of 0 bytes on SRQ %0d", c, s2));
+      single(r, K_FIRST, 128, 1024, -1, "S4 first packet after the last packet", t);
+      expect_msg(t, x, "S4 identifier freed by the last packet");
+      close_all(0, 1200);
+      passed("S4 uncorrectable message word without a credit");
+      passed("M4 uncorrectable message word without a credit");
+      census(0, 1200, "every identifier after the failed message");
     endtask
 
     // ========================================================================
@@ -1727,16 +2959,53 @@ package rxd_bench_pkg;
       gen_mode = G_NONE;
     endtask
 
+
+    // An identifier held by a target context that turns uncorrectable stays
+    // out of service when an update replaces the context.
+    task reset_cases();
+      int        q;
+      int        r;
+      int        t;
+      bit [31:0] counted;
+
+      take_spare(256, 1200, -1, q);
+      single(q, K_FIRST, 128, 1024, -1, "M5 first packet", t);
+      inject(0, 1);
+      single(q, K_MIDDLE, 128, 0, -1, "M5 middle packet whose write-back takes the error", t);
+      wait_cycles(20);
+      injected();
+      single(q, K_LAST, 128, 0, R_ECC, "M5 last packet on the uncorrectable context", t);
+      counted = model.cnt_uncorrected;
+      upd_q.push_back(make_tc_update(q[11:0], 1'b1, qp_domain(q), model.tc_epsn[q] + 10, 32'hC500_0000 + q));
+      wait_updates();
+      wait_cycles(10);
+      if (model.cnt_uncorrected != counted + 1)
+        die("model: the update over the uncorrectable context was not counted");
+      ring_check(8'h14, "ECC_UNCORRECTED after the update");
+
+      for (int round = 0; round < 2; round++) begin
+        open_many(0, 1200, 1023, q, "M5 1,023 messages open");
+        take_spare(0, 1200, q, r);
+        for (int k = 0; k < 3; k++) begin
+          single(r, K_FIRST, 128, 1024, R_NOMSG, "M5 first packet with one identifier out of service", t);
+          wait_cycles(50);
+        end
+        close_all(0, 1200);
+      end
+      passed("M5 identifier lost under an uncorrectable target context");
+    endtask
+
     task test_reset_core();
       bit [1:0]  st;
       bit [31:0] v;
 
       setup_all_srqs(64);
-      for (int q = 0; q < 256; q++)
+      for (int q = 0; q < 1200; q++)
         setup_qp(q, 24'd0);
       wait_updates();
       ring_write(8'h20, 32'h0000_1234);
       ring_check(8'h20, "ECC_THRESHOLD");
+      reset_cases();
 
       traffic_on(256);
       cpl_mode = CPL_RANDOM;
@@ -1801,6 +3070,7 @@ package rxd_bench_pkg;
       if (v[1:0] != 2'b10)
         die($sformatf("STATUS reads %h after the sweep", v));
 
+      setup_all_srqs(64);
       for (int q = 0; q < 128; q++)
         setup_qp(q, 24'(q));
       wait_updates();
@@ -1809,6 +3079,14 @@ package rxd_bench_pkg;
       traffic_finish();
       cpl_mode = CPL_HIGH;
       wait_quiet();
+      check_counters();
+
+      // the core reset has put every identifier back in service
+      for (int q = 128; q < 1100; q++)
+        setup_qp(q, 24'(q));
+      wait_updates();
+      close_all(0, 1100);
+      census(0, 1100, "M5 every identifier after the core reset");
       check_counters();
       need(model.stat_code[R_INIT], 200, "INIT defer");
       need(model.stat_code[R_DOMAIN], 10, "DOMAIN defer right after the sweep");
@@ -1850,13 +3128,13 @@ package rxd_bench_pkg;
         @(ring_tick);
 
       // access in the first ring cycle after the reset has ended
-      while (rcycle < ring_rise + RST_MAX - 2)
+      while (rcycle < ring_rise + RING_RST_MAX - 2)
         @(ring_tick);
       ring_access(0, 8'h00, 32'h0, 4, st, id);
       if (st != 2'd0 || id[31:8] != 24'h5258_01)
         die($sformatf("ID read right after the ring reset: status %0d value %h (ring cycle %0d, reset rose in %0d)",
                       st, id, acc_cycle, ring_rise));
-      if (acc_cycle != ring_rise + RST_MAX)
+      if (acc_cycle != ring_rise + RING_RST_MAX)
         die($sformatf("ID read sent in ring cycle %0d, reset rose in %0d", acc_cycle, ring_rise));
       ring_access(0, 8'h10, 32'h0, 16, st, v);
       if (st != 2'd0)
@@ -1894,7 +3172,8 @@ package rxd_bench_pkg;
       stride = pipes * ((16 + pipes - 1) / pipes);
       setup_all_srqs(64);
       for (int k = 0; k < 64; k++)
-        setup_qp(k * stride, 24'(k));
+        for (int p = 0; p < pipes; p++)
+          setup_qp(k * stride + p, 24'(k));
       for (int q = 1; q < 40; q++)
         if (q % stride != 0)
           setup_qp(q, 24'(q * 11));
@@ -2027,17 +3306,23 @@ package rxd_bench_pkg;
       end
       wait_quiet();
 
-      // many QPs in one bank of one pipe fill its write buffer
-      for (int k = 0; k < 64; k++) begin
-        int q = k * stride;
-        tp.lanes[q] = 1;
-        tp.psn[q] = model.tc_epsn[q];
-        for (int m = 0; m < 6; m++)
-          tp.add_packet(q, K_ONLY, 64, 64, 32'(m));
-      end
+      hazard_cases();
+
+      // many QPs in one bank of each pipe in turn fill its write buffer, on
+      // lane 0 for even pipes and lane 1 for odd ones
       gen_mode = G_STREAMS;
-      wait_quiet();
-      need(model.stat_code[R_WBUF], 10, "WBUF defer");
+      for (int p = 0; p < pipes; p++) begin
+        for (int k = 0; k < 64; k++) begin
+          int q = k * stride + p;
+          tp.lanes[q] = (p % 2 == 0) ? 1 : 2;
+          tp.psn[q] = model.tc_epsn[q];
+          for (int m = 0; m < 6; m++)
+            tp.add_packet(q, K_ONLY, 64, 64, 32'(m));
+        end
+        wait_quiet();
+        need(model.stat_wbuf_pipe[p], 10, $sformatf("WBUF defer in pipe %0d", p));
+      end
+      need(model.stat_code_lane1[R_WBUF], 10, "WBUF defer on lane 1");
 
       // few QPs, deep windows, every kind
       for (int q = 1; q < 9; q++) begin
@@ -2055,6 +3340,69 @@ package rxd_bench_pkg;
       need(model.stat_code[R_DEP], 10, "DEP defer");
       need(model.stat_item_hits, 100, "context forwarded from a header in flight");
       need(model.stat_buffer_hits, 20, "context taken from the write buffer");
+    endtask
+
+
+    // QP 7 expects PSN 10. An only packet with no credit left and the next
+    // PSN one cycle behind it, then a first packet with its middle packet
+    // right behind.
+    task hazard_cases();
+      int        t;
+      int        tg [6];
+      int        q;
+      int        mark;
+      bit [23:0] e;
+      bit [127:0] c;
+
+      wait_quiet();
+      upd_q.push_back(make_tc_update(12'd7, 1'b1, qp_domain(7), 24'd10, 32'hC000_0007));
+      wait_updates();
+      q = 9 + pipes;
+      while (!usable(q))
+        q++;
+      e = model.tc_epsn[q];
+
+      cpl_mode = CPL_LOW;
+      for (int i = 14; i < 4096 && model.credits > 0; i++)
+        if (usable(i) && i != q && i != 7) begin
+          push0(hdr(i, K_ONLY, model.tc_epsn[i], 64, 64), t);
+          push_gap(2);
+          flush();
+        end
+      if (model.credits != 0)
+        die($sformatf("model: %0d credits left", model.credits));
+      push0(hdr(7, K_ONLY, 24'd10, 64, 64), tg[0]);
+      push0(hdr(7, K_ONLY, 24'd11, 64, 64), tg[1]);
+      push0(hdr(q, K_FIRST, e, 700, 1000), tg[2]);
+      push0(hdr(q, K_MIDDLE, e + 1, 200, 0), tg[3]);
+      push_gap(2);
+      flush();
+      expect_code(tg[0], R_CREDIT, "S1 only packet with no credit");
+      expect_code(tg[1], R_DEP, "S1 next PSN one cycle behind it");
+      expect_code(tg[2], -1, "S1 first packet");
+      expect_msg(tg[3], oc_res[tg[2]][34:25], "S1 middle packet one cycle behind its first packet");
+      expect_offset(tg[3], 700, "S1 middle packet one cycle behind its first packet");
+
+      cpl_mode = CPL_HIGH;
+      wait_quiet();
+      mark = cycle;
+      push0(hdr(7, K_ONLY, 24'd10, 64, 64), tg[0]);
+      push0(hdr(7, K_ONLY, 24'd11, 64, 64), tg[1]);
+      push0(hdr(q, K_LAST, e + 2, 100, 0), tg[2]);
+      push_gap(2);
+      flush();
+      expect_code(tg[0], -1, "S1 only packet resent");
+      expect_code(tg[1], -1, "S1 next PSN resent");
+      expect_msg(tg[2], oc_res[tg[3]][34:25], "S1 last packet");
+      expect_offset(tg[2], 900, "S1 last packet");
+      wait_cycles(10);
+      completion_of(q, mark, c);
+      if (c[67:36] != 32'd1000 || c[1])
+        die($sformatf("S1: completion %h, expected 1000 bytes", c));
+      if (completions_of(7, mark) != 2)
+        die("S1: QP 7 does not have two completions");
+      sync_psn();
+      passed("S1 forwarded PSN of a deferred header");
     endtask
 
     // ========================================================================
@@ -2174,6 +3522,8 @@ package rxd_bench_pkg;
       $display("%s: %0d cycles, %0d accepted (only %0d first %0d middle %0d last %0d), defers:%s",
                test, cycle, model.stat_accepted, model.stat_kind[0], model.stat_kind[1],
                model.stat_kind[2], model.stat_kind[3], codes);
+      foreach (cases[i])
+        $display("%s: case %s", test, cases[i]);
     endtask
 
   endclass

@@ -11,6 +11,9 @@ package rxd_ref_pkg;
   localparam int HIST  = 128;
   localparam int NEVER = -1000000;
 
+  // target-context write buffer of each pipe
+  localparam int WB_ENTRIES = 12;
+
   // the core is in reset from RST_MIN to RST_MAX cycles after core_rst_n
   // falls, until RST_MIN to RST_MAX cycles after it rises
   localparam int RST_MIN = 3;
@@ -310,6 +313,8 @@ package rxd_ref_pkg;
     bit [159:0] exp_mask [2];
     bit [23:0]  exp_dfr  [2];
     int         stat_code [16];
+    int         stat_code_lane1 [16];
+    int         stat_wbuf_pipe [8];
     int         stat_accepted;
     int         stat_kind [4];
     int         stat_err_results;
@@ -323,6 +328,7 @@ package rxd_ref_pkg;
     int         stat_mc_forwards;
     int         stat_mc_reads;
     int         stat_mc_merges;
+    int         stat_mc_drain_writes;
     int         stat_dual_first;
     int         open_count;
 
@@ -349,8 +355,12 @@ package rxd_ref_pkg;
     endfunction
 
     function void clear_stats();
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < 16; i++) begin
         stat_code[i] = 0;
+        stat_code_lane1[i] = 0;
+      end
+      for (int p = 0; p < 8; p++)
+        stat_wbuf_pipe[p] = 0;
       for (int i = 0; i < 4; i++)
         stat_kind[i] = 0;
       stat_accepted = 0;
@@ -365,6 +375,7 @@ package rxd_ref_pkg;
       stat_mc_forwards = 0;
       stat_mc_reads = 0;
       stat_mc_merges = 0;
+      stat_mc_drain_writes = 0;
       stat_dual_first = 0;
     endfunction
 
@@ -780,7 +791,7 @@ package rxd_ref_pkg;
             if (pit[j][p] >= 0 && pit[j][p] < 2)
               used++;
           end
-          if (used >= 7) begin
+          if (used >= WB_ENTRIES - 1) begin
             hclass[it][l] = C_WBUF;
             continue;
           end
@@ -857,8 +868,8 @@ package rxd_ref_pkg;
             wb_q[p][free_e]      = q;
             wb_bank[p][free_e]   = bank_of(q);
             wb_serial[p][free_e] = serial++;
-            if (wb_count(p) > 8)
-              fail($sformatf("model: write buffer of pipe %0d above 8 entries in cycle %0d", p, x));
+            if (wb_count(p) > WB_ENTRIES)
+              fail($sformatf("model: write buffer of pipe %0d above %0d entries in cycle %0d", p, WB_ENTRIES, x));
           end
         end
       end
@@ -871,6 +882,7 @@ package rxd_ref_pkg;
     // Drains of cycle y, then the writes that enter at the end of it.
     function void mc_cycle(int y);
       int rd = mc_rd[hix(y)];
+      int drained [$];
       mc_rd[hix(y)] = 0;
       for (int b = 0; b < 4; b++) begin
         int oldest = -1;
@@ -890,6 +902,7 @@ package rxd_ref_pkg;
           end
           mc_pending[id]--;
           me_state[oldest] = 0;
+          drained.push_back(id);
         end
       end
       for (int k = 0; k < 2; k++) begin
@@ -900,6 +913,8 @@ package rxd_ref_pkg;
               w = e;
         if (w >= 0) begin
           int merged = 0;
+          if (me_id[w] inside {drained})
+            stat_mc_drain_writes++;
           for (int e = 0; e < 32; e++)
             if (me_state[e] == 2 && me_id[e] == me_id[w])
               merged = 1;
@@ -1078,6 +1093,7 @@ package rxd_ref_pkg;
             continue;
           end
           C_WBUF: begin
+            stat_wbuf_pipe[p]++;
             defer(l, R_WBUF, q);
             continue;
           end
@@ -1281,6 +1297,8 @@ package rxd_ref_pkg;
       exp_dfr[l]  = make_defer(code, q);
       cnt_deferred++;
       stat_code[code]++;
+      if (l == 1)
+        stat_code_lane1[code]++;
     endfunction
 
     bit [127:0] cq_new [$];
