@@ -250,7 +250,101 @@ In ``func`` mode ``scan_en`` is low. In ``shift`` mode ``scan_en`` is high,
 both clocks run at 10 ns, and the 16 scan chains shift. Chains never mix
 clocks, so no lockup latch is needed.
 
-6 Design decisions
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The core is a rectangle of 1.6:1 with the west and east edges short, sized
+for 63% utilisation by cells, taps and macros. The floorplan script derives it
+from N and from the cell area of the synthesised netlist, grown by the 10.4%
+that the clock tree, scan and repair added between synthesis and routing in
+the first layout. The table gives the outline for each N that was tried
+(runs R04 and R08).
+
+=====  ======  ================  ==========  ============
+N      Macros  Core (um)         Pairs each  Spine row
+                                 band        macros
+=====  ======  ================  ==========  ============
+2      28      350.8 x 219.2     6           0
+3      34      381.9 x 238.7     7           0
+4      36      381.9 x 238.7     7           0
+6      46      419.9 x 262.4     8           4
+=====  ======  ================  ==========  ============
+
+6.2 Macro bands
+---------------
+
+The macros fill a north band and a south band, each 84 um tall and flush with
+the core edge. A slot is one 256x128 macro or two stacked 256x64 macros with
+0.96 um between them. The slots form facing pairs: the west macro of a pair is
+mirrored so that both pin edges face a shared channel of 14.96 um, which
+holds the macros' port registers and hold buffers. Neighbouring pairs stand
+back to back 1 um apart, and both bands stop short of the west and east edges
+by the same strip. The table lists the bands at N = 3.
+
+============  ============================================================
+Region        Contents
+============  ============================================================
+North band    pipe 0, two message-context macros, the first half of pipe 1
+South band    the second half of pipe 1, two message-context macros, pipe 2
+Centre spine  header bus, pipe logic, message unit, completion queue
+West strip    header input registers, defer output registers
+East strip    result and completion output registers
+============  ============================================================
+
+Pipe 1 straddles the bands at N = 3, so the south band runs from east to west
+and both halves of pipe 1 face each other at the east end of the spine. At N
+= 5 and 6 the bands cannot hold every slot, and the SRQ macros that are left
+form facing pairs, 42 um tall, in the middle of the spine. A row of all of
+them would need 592 um at N = 6, against a core of 420 um.
+
+6.3 Pins
+--------
+
+Every port sits on the edge of its interface, lane 0 before lane 1 and bits
+in order: headers and defers west, results and completions east, updates
+north, the ring, clocks, resets and scan south. Pins stand 2.16 um inside the
+die edge, on M4 and M6 on the west and east edges and on M5 and M7 on the
+north and south edges. Signals route on M1 to M7. M5 to M7 pass over the
+macros, which block M1 to M4.
+
+7 Power grid
+============
+
+The standard-cell rails run on M1 and M2, with straps on M5 to M9. M5 straps
+cross each macro at a 2.16 um pitch and pick up its M4 supply rails. M8 and
+M9 carry the grid at a 50 um pitch. Each rail has bumps at most 50 um apart,
+one at each crossing of its own M8 and M9 straps, and sign-off feeds each
+bump as points along the M9 strap under its 16 um pad. The static drop limit
+is 2% per rail with every 256x128 macro at 3 mW and every 256x64 macro at 2
+mW.
+
+8 Budgets and margins
+=====================
+
+The slow-corner cycle is 909 ps less 27 ps of setup uncertainty, with 5%
+on-chip variation on cells and nets and 10% on the typical-only SRAM views.
+The table gives the port budgets that follow.
+
+=================================  ===========================
+Path                               Budget
+=================================  ===========================
+West input to first register       909 - 360 - 27 = 522 ps
+Last register to west or east pin  909 - 410 - 27 = 472 ps
+Completion and update ports        909 - 450 - 27 = 432 ps
+Ring ports                         8.0 - 3.2 - 0.027 = 4.77 ns
+=================================  ===========================
+
+Every port has a register next to its pin, except ``cpl_ready``, which drives
+the completion output register's load enable and the queue pop within its
+432 ps. The stage plan of section 3 keeps each stage to about 15 to 20 gate
+levels, with the transports across the core (stages 2, 7 and 11) registered
+at both ends. The margins of each flow stage, with the figure behind each,
+stand in the flow's setup file.
+
+9 Design decisions
 ==================
 
 The protocol and the pipeline were model-checked in Murphi before the context
