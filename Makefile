@@ -16,7 +16,8 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci synth floorplan place cts grt route early check-floorplan image clean FORCE
+.PHONY: ci-flow synth floorplan place cts grt route eco final views equiv correlation check-margins \
+        early check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
 RTL_FILES ?= $(filter-out %/fakeram_256x128.v %/fakeram_256x64.v, \
@@ -30,6 +31,8 @@ PLACE_INPUTS     := $(COMMON_SCRIPTS) flow/lib/place.tcl flow/lib/scan.tcl
 CTS_INPUTS       := $(COMMON_SCRIPTS) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
 GRT_INPUTS       := $(COMMON_SCRIPTS) flow/lib/grt.tcl
 ROUTE_INPUTS     := $(COMMON_SCRIPTS) flow/lib/route.tcl
+ECO_INPUTS       := $(COMMON_SCRIPTS) flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl
+FINAL_INPUTS     := $(COMMON_SCRIPTS) flow/lib/final.tcl
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -62,6 +65,12 @@ $(BUILD)/keys/grt.key: $(BUILD)/cts/cts.def FORCE
 $(BUILD)/keys/route.key: $(BUILD)/grt/grt.def FORCE
 	$(call write_key,$< $(ROUTE_INPUTS),$(THREADS) $(TOOL_VERSIONS))
 
+$(BUILD)/keys/eco.key: $(BUILD)/route/route.def FORCE
+	$(call write_key,$< $(ECO_INPUTS),$(THREADS) $(TOOL_VERSIONS))
+
+$(BUILD)/keys/final.key: $(BUILD)/eco/eco.def FORCE
+	$(call write_key,$< $(FINAL_INPUTS),$(THREADS) $(TOOL_VERSIONS))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -72,6 +81,8 @@ place: $(BUILD)/place/place.def
 cts: $(BUILD)/cts/cts.def
 grt: $(BUILD)/grt/grt.def
 route: $(BUILD)/route/route.def
+eco: $(BUILD)/eco/eco.def
+final: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).png
 
 $(BUILD)/synth/$(BLOCK).v: $(BUILD)/keys/synth.key
 	@mkdir -p $(@D)
@@ -108,18 +119,66 @@ $(BUILD)/route/route.def: $(BUILD)/keys/route.key
 	    $(call lay_out,route) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@cat $(@D)/reports/figures.txt
 
+$(BUILD)/eco/eco.def: $(BUILD)/keys/eco.key
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) ROUTE=$(BUILD)/route/route.odb \
+	    $(call lay_out,eco) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@cat $(@D)/reports/figures.txt
+
+$(BUILD)/final/$(BLOCK).def: $(BUILD)/keys/final.key
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) ECO=$(BUILD)/eco/eco.odb \
+	    $(call lay_out,final) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@cat $(@D)/reports/figures.txt
+
+# The kit's cells stream from their own GDS and the macros stay empty, as
+# the kit ships no layout of them.
+KIT_DIR   := $(FLOW_HOME)/platforms/asap7
+CELL_GDS  := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
+$(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	    --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(abspath $(@D))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$< \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -iE "error|warn" $(@D)/gds.log | head -5 || true
+
+$(BUILD)/final/$(BLOCK).png: $(BUILD)/final/$(BLOCK).def
+	DEF=$< IMAGE=$@ IMAGE_WIDTH=700 openroad -gui -exit flow/lib/image.tcl > $(@D)/image.log 2>&1
+
+# Hand-off views beside build/flow/final: abstract LEF and one timing view
+# a corner, each corner in a session of its own
+views: $(BUILD)/views/$(BLOCK)_slow.lib $(BUILD)/views/$(BLOCK)_fast.lib
+
+$(BUILD)/views/$(BLOCK)_%.lib: $(BUILD)/final/$(BLOCK).def flow/lib/views.tcl
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_CORNER=$* \
+	    $(call lay_out,views) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-# The layout as far as it goes, with negative routed slack failing unless
-# signoff/pending lists it, the early sign-off of the placed design, and the
-# floorplan check on it and on its bad case, which must fail
-ci:
+# The layout through detailed routing, judged on supplies, unrouted nets,
+# router markers and slack that signoff/pending does not list, then the
+# early sign-off and the floorplan check of the placed design, the bad case
+# that must fail that check, and the proof that the routed netlist equals
+# the RTL
+ci-flow:
 	@status=0; \
 	$(MAKE) route || status=1; \
-	if awk '/_ps / && $$2 < 0 { print "negative " $$1 " " $$2; found = 1 } END { exit !found }' $(BUILD)/route/reports/figures.txt \
-	    && ! grep -qs "^$(BLOCK):slack" signoff/pending; then status=1; fi; \
+	figures=$(BUILD)/route/reports/figures.txt; \
+	awk '$$1 == "unconnected_supply_pins" && $$2 != 0 { print "FAIL " $$2 " unconnected supply pins"; bad = 1 } \
+	     $$1 == "unrouted_nets" && $$2 != 0 { print "FAIL " $$2 " unrouted nets"; bad = 1 } \
+	     $$1 == "router_markers" && $$2 != 0 { print "FAIL " $$2 " router markers"; bad = 1 } \
+	     END { exit bad }' $$figures || status=1; \
+	if awk '/_ps / && $$2 < 0 { print "negative " $$1 " " $$2; found = 1 } END { exit !found }' $$figures \
+	    && ! grep -qs "^$(BLOCK):slack" signoff/pending; then echo "FAIL negative slack not in signoff/pending"; status=1; fi; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	if $(MAKE) check-floorplan CHECK_DEF=tests/cases/floorplan_bad.def > /dev/null 2>&1; then \
@@ -127,7 +186,25 @@ ci:
 	else \
 	    echo "PASS the floorplan check failed tests/cases/floorplan_bad.def"; \
 	fi; \
+	$(MAKE) equiv || status=1; \
 	exit $$status
+
+# The routed netlist against the RTL
+equiv: $(BUILD)/route/route.def
+	$(call prove_equal,$(realpath $(BUILD))/equiv,$(realpath $(BUILD))/route/$(BLOCK).v,$(RTL_FILES),$(BUILD)/synth/stages)
+
+# Estimated against extracted wires on the routed database, and the
+# global-route WNS against that of the last sign-off timing run
+SIGNOFF_TIMING ?= build/signoff_timing
+correlation: $(BUILD)/route/route.def
+	@mkdir -p $(BUILD)/correlation
+	STAGE_DIR=$(BUILD)/correlation ROUTED=$(BUILD)/route/route.odb GRT_FIGURES=$(BUILD)/grt/reports/figures.txt \
+	    SIGNOFF_REPORT=$(SIGNOFF_TIMING)/report.json $(LAYOUT) scripts/check_correlation.tcl > $(BUILD)/correlation/log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)|failed$$" $(BUILD)/correlation/log; exit $$status
+
+# Endpoints that met their margin after the tree and fail at sign-off
+check-margins:
+	tclsh scripts/check_margins.tcl $(BUILD)/cts/reports $(SIGNOFF_TIMING)
 
 early: $(BUILD)/place/place.def
 	signoff run signoff/$(BLOCK).toml --early $<
@@ -144,3 +221,6 @@ image:
 
 clean:
 	rm -rf $(BUILD)
+
+include checks.mk
+include ci.mk

@@ -83,3 +83,33 @@ S6    medium    An update waits without limit behind          An update waits at
                 headers to one pipe, and the header that      then takes the slot and the displaced
                 would lose the slot has no defer rule.        headers are deferred COLLIDE.
 ====  ========  ============================================  ==========================================  ==============================
+
+3 Model counterexamples
+=======================
+
+The Murphi models found one fault in the specification as first written
+(P1), and showed each rule to be needed by failing without it. Each
+counterexample is replayed at the ports as a named case of a testbench run.
+
+====  ==============================================================  ==========================
+Id    Case                                                            Run
+====  ==============================================================  ==========================
+P1    An update behind a header deferred DEP frees an identifier      ``test=exhaust``
+      that was never granted. Fixed: the context is corrected from
+      stage 8 and from the previous cycle's record.
+P2    A header one cycle behind a first packet needs the granted      ``test=exhaust``
+      identifier.
+P3    At stage 6 the stage-7 bypass must win over the capture from    ``test=exhaust``
+      stage 8.
+P4    A header forwarded from a header deferred at stage 7 must be    ``test=exhaust``
+      deferred DEP.
+P5    An SRQ update must be written at its own stage 4.               ``test=update``
+M1    Packet kind against the open state (STATE).                     ``test=exhaust``
+M2    A freed identifier meeting a full queue goes back to the map.   ``test=exhaust``
+M3    An update over an open message frees its identifier.            ``test=exhaust``
+M4    An uncorrectable message word with no credit left closes the    ``test=ecc``
+      message only at the last packet.
+M5    An uncorrectable target context under an open message takes     ``test=reset_core``
+      its identifier out of service until core reset.
+U1    An update waits at most 8 header cycles behind one pipe.        ``test=update``
+====  ==============================================================  ==========================
