@@ -149,7 +149,7 @@ $(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def
 	@grep -iE "error|warn" $(@D)/gds.log | head -5 || true
 
 $(BUILD)/final/$(BLOCK).png: $(BUILD)/final/$(BLOCK).def
-	DEF=$< IMAGE=$@ IMAGE_WIDTH=700 openroad -gui -exit flow/lib/image.tcl > $(@D)/image.log 2>&1
+	DEF=$< IMAGE=$@ IMAGE_WIDTH=480 openroad -gui -exit flow/lib/image.tcl > $(@D)/image.log 2>&1
 
 # Hand-off views beside build/flow/final: abstract LEF and one timing view
 # a corner, each corner in a session of its own

@@ -108,7 +108,7 @@ The routed netlist was proved equal to the RTL (``make equiv``):
 4 Open
 ======
 
-Sign-off figures, the correlation check and the margin check of this run
-are recorded in R09. The tree is still the layout tool's own, from the
+The full sign-off of this layout, the correlation check and the margin
+check are recorded in R09. The tree is still the layout tool's own, from the
 south pin, with the SRAM clock pins hung on it afterwards. No trunk along
 the spine was drawn.

@@ -17,6 +17,8 @@ typical-only Liberty are estimates.
 Up to R07 the routed figures were timed without wires, because the
 extraction never reached the timer (R08), so they are given in brackets.
 From R08 on, every stage times both corners, and hold is the worse one.
+A run that reached sign-off gives sign-off's slack, setup at SS and hold
+at FF.
 
 The table lists every run by the stage it reached. Overflow is that of
 global routing, in tracks, and DRC counts the router's markers. A dash
@@ -35,5 +37,6 @@ marks a figure that the stage does not give.
    R05   4     global route    +34.4      0         +9.3       514       --           17402  R05
    R06   4     detailed route  (+94.9)    0         (-71.4)    324       0            17531  R06
    R07   3     detailed route  (+104.3)   0         (-49.0)    690       0            16448  R07
-   R08   3     ECO, GDS        +17.7      0         +9.8       669       0            18814  R08
+   R08   3     full sign-off   +32.6      0         +8.8       669       0            18814  R08, R09
+   R09   3     sign-off timing +38.5      0         +8.8       700       0            18854  R09
    ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========

@@ -38,7 +38,7 @@ foreach db_net [$block getNets] {
     set wire [$db_net getWire]
     if {$wire eq "NULL"} continue
     if {[$wire getLength] / double($dbu) < $length_floor} continue
-    set net [sta::db_net_to_sta [$db_net getName]]
+    set net [sta::db_net_to_sta $db_net]
     set driver ""
     set loads {}
     foreach pin [get_pins -quiet -of_objects $net] {
@@ -51,19 +51,21 @@ foreach db_net [$block getNets] {
     lappend nets [list [$db_net getName] $driver $loads]
 }
 
-# Worst arrival step from the driver to any load
+# Worst step from the driver to any load, rise to rise and fall to fall
 proc wire_delays {nets} {
     set delays {}
     foreach entry $nets {
         lassign $entry name driver loads
-        set start [get_property $driver arrival_max]
         set delay ""
-        foreach load $loads {
-            set end [get_property $load arrival_max]
-            if {![string is double -strict $start] || ![string is double -strict $end]} continue
-            if {abs($end) > 1e9 || abs($start) > 1e9} continue
-            set step [expr {$end - $start}]
-            if {$delay eq "" || $step > $delay} { set delay $step }
+        foreach edge {rise fall} {
+            set start [get_property $driver arrival_max_$edge]
+            if {![string is double -strict $start] || abs($start) > 1e9} continue
+            foreach load $loads {
+                set end [get_property $load arrival_max_$edge]
+                if {![string is double -strict $end] || abs($end) > 1e9} continue
+                set step [expr {$end - $start}]
+                if {$delay eq "" || $step > $delay} { set delay $step }
+            }
         }
         lappend delays $delay
     }

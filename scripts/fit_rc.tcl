@@ -80,6 +80,11 @@ proc solve {name} {
 # Nets
 # ----------------------------------------------------------------------------
 
+# Short nets carry most of their resistance in vias and pin access, which
+# the estimate prices apart, so only nets as long as those that the
+# correlation target counts are fitted.
+set length_floor 50.0
+
 clear_sums resistance  [llength $fitted]
 clear_sums capacitance [llength $fitted]
 set scene [sta::cmd_scene]
@@ -97,7 +102,7 @@ foreach net [get_nets -hierarchical *] {
     set lengths [grt::route_layer_lengths $db_net]
     set row [lmap number $numbers { expr {double([lindex $lengths $number]) / $dbu} }]
     set length [tcl::mathop::+ {*}$row]
-    if {$length < 10.0} continue
+    if {$length < $length_floor} continue
 
     # Ohms and farads from the extracted network, to kohm and fF
     set r [expr {[rsz::sum_parasitic_network_resist $net] / 1000.0}]

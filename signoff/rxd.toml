@@ -98,11 +98,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # Points along each rail's M9 strap under its 16 um bumps, 50 um apart per
 # rail, as the floorplan writes them to build/flow/floorplan/bump_feeds.toml,
-# for the 378.432 um by 236.520 um core at N = 3.
+# for the 381.888 um by 238.680 um core at N = 3. Points of a pad beyond
+# the end of its strap are left out.
 [power]
 sources.VDD = [
-    ["M9", 38.860, 30.860],
-    ["M9", 38.860, 34.860],
     ["M9", 38.860, 38.860],
     ["M9", 38.860, 42.860],
     ["M9", 38.860, 46.860],
@@ -121,8 +120,9 @@ sources.VDD = [
     ["M9", 38.860, 188.860],
     ["M9", 38.860, 192.860],
     ["M9", 38.860, 196.860],
-    ["M9", 88.860, 30.860],
-    ["M9", 88.860, 34.860],
+    ["M9", 38.860, 230.860],
+    ["M9", 38.860, 234.860],
+    ["M9", 38.860, 238.860],
     ["M9", 88.860, 38.860],
     ["M9", 88.860, 42.860],
     ["M9", 88.860, 46.860],
@@ -141,8 +141,9 @@ sources.VDD = [
     ["M9", 88.860, 188.860],
     ["M9", 88.860, 192.860],
     ["M9", 88.860, 196.860],
-    ["M9", 138.860, 30.860],
-    ["M9", 138.860, 34.860],
+    ["M9", 88.860, 230.860],
+    ["M9", 88.860, 234.860],
+    ["M9", 88.860, 238.860],
     ["M9", 138.860, 38.860],
     ["M9", 138.860, 42.860],
     ["M9", 138.860, 46.860],
@@ -161,8 +162,9 @@ sources.VDD = [
     ["M9", 138.860, 188.860],
     ["M9", 138.860, 192.860],
     ["M9", 138.860, 196.860],
-    ["M9", 188.860, 30.860],
-    ["M9", 188.860, 34.860],
+    ["M9", 138.860, 230.860],
+    ["M9", 138.860, 234.860],
+    ["M9", 138.860, 238.860],
     ["M9", 188.860, 38.860],
     ["M9", 188.860, 42.860],
     ["M9", 188.860, 46.860],
@@ -181,8 +183,9 @@ sources.VDD = [
     ["M9", 188.860, 188.860],
     ["M9", 188.860, 192.860],
     ["M9", 188.860, 196.860],
-    ["M9", 238.860, 30.860],
-    ["M9", 238.860, 34.860],
+    ["M9", 188.860, 230.860],
+    ["M9", 188.860, 234.860],
+    ["M9", 188.860, 238.860],
     ["M9", 238.860, 38.860],
     ["M9", 238.860, 42.860],
     ["M9", 238.860, 46.860],
@@ -201,8 +204,9 @@ sources.VDD = [
     ["M9", 238.860, 188.860],
     ["M9", 238.860, 192.860],
     ["M9", 238.860, 196.860],
-    ["M9", 288.860, 30.860],
-    ["M9", 288.860, 34.860],
+    ["M9", 238.860, 230.860],
+    ["M9", 238.860, 234.860],
+    ["M9", 238.860, 238.860],
     ["M9", 288.860, 38.860],
     ["M9", 288.860, 42.860],
     ["M9", 288.860, 46.860],
@@ -221,8 +225,9 @@ sources.VDD = [
     ["M9", 288.860, 188.860],
     ["M9", 288.860, 192.860],
     ["M9", 288.860, 196.860],
-    ["M9", 338.860, 30.860],
-    ["M9", 338.860, 34.860],
+    ["M9", 288.860, 230.860],
+    ["M9", 288.860, 234.860],
+    ["M9", 288.860, 238.860],
     ["M9", 338.860, 38.860],
     ["M9", 338.860, 42.860],
     ["M9", 338.860, 46.860],
@@ -240,11 +245,12 @@ sources.VDD = [
     ["M9", 338.860, 184.860],
     ["M9", 338.860, 188.860],
     ["M9", 338.860, 192.860],
-    ["M9", 338.860, 196.860]
+    ["M9", 338.860, 196.860],
+    ["M9", 338.860, 230.860],
+    ["M9", 338.860, 234.860],
+    ["M9", 338.860, 238.860]
 ]
 sources.VSS = [
-    ["M9", 13.860, 5.860],
-    ["M9", 13.860, 9.860],
     ["M9", 13.860, 13.860],
     ["M9", 13.860, 17.860],
     ["M9", 13.860, 21.860],
@@ -266,10 +272,6 @@ sources.VSS = [
     ["M9", 13.860, 205.860],
     ["M9", 13.860, 209.860],
     ["M9", 13.860, 213.860],
-    ["M9", 13.860, 217.860],
-    ["M9", 13.860, 221.860],
-    ["M9", 63.860, 5.860],
-    ["M9", 63.860, 9.860],
     ["M9", 63.860, 13.860],
     ["M9", 63.860, 17.860],
     ["M9", 63.860, 21.860],
@@ -291,10 +293,6 @@ sources.VSS = [
     ["M9", 63.860, 205.860],
     ["M9", 63.860, 209.860],
     ["M9", 63.860, 213.860],
-    ["M9", 63.860, 217.860],
-    ["M9", 63.860, 221.860],
-    ["M9", 113.860, 5.860],
-    ["M9", 113.860, 9.860],
     ["M9", 113.860, 13.860],
     ["M9", 113.860, 17.860],
     ["M9", 113.860, 21.860],
@@ -316,10 +314,6 @@ sources.VSS = [
     ["M9", 113.860, 205.860],
     ["M9", 113.860, 209.860],
     ["M9", 113.860, 213.860],
-    ["M9", 113.860, 217.860],
-    ["M9", 113.860, 221.860],
-    ["M9", 163.860, 5.860],
-    ["M9", 163.860, 9.860],
     ["M9", 163.860, 13.860],
     ["M9", 163.860, 17.860],
     ["M9", 163.860, 21.860],
@@ -341,10 +335,6 @@ sources.VSS = [
     ["M9", 163.860, 205.860],
     ["M9", 163.860, 209.860],
     ["M9", 163.860, 213.860],
-    ["M9", 163.860, 217.860],
-    ["M9", 163.860, 221.860],
-    ["M9", 213.860, 5.860],
-    ["M9", 213.860, 9.860],
     ["M9", 213.860, 13.860],
     ["M9", 213.860, 17.860],
     ["M9", 213.860, 21.860],
@@ -366,10 +356,6 @@ sources.VSS = [
     ["M9", 213.860, 205.860],
     ["M9", 213.860, 209.860],
     ["M9", 213.860, 213.860],
-    ["M9", 213.860, 217.860],
-    ["M9", 213.860, 221.860],
-    ["M9", 263.860, 5.860],
-    ["M9", 263.860, 9.860],
     ["M9", 263.860, 13.860],
     ["M9", 263.860, 17.860],
     ["M9", 263.860, 21.860],
@@ -391,10 +377,6 @@ sources.VSS = [
     ["M9", 263.860, 205.860],
     ["M9", 263.860, 209.860],
     ["M9", 263.860, 213.860],
-    ["M9", 263.860, 217.860],
-    ["M9", 263.860, 221.860],
-    ["M9", 313.860, 5.860],
-    ["M9", 313.860, 9.860],
     ["M9", 313.860, 13.860],
     ["M9", 313.860, 17.860],
     ["M9", 313.860, 21.860],
@@ -416,10 +398,6 @@ sources.VSS = [
     ["M9", 313.860, 205.860],
     ["M9", 313.860, 209.860],
     ["M9", 313.860, 213.860],
-    ["M9", 313.860, 217.860],
-    ["M9", 313.860, 221.860],
-    ["M9", 363.860, 5.860],
-    ["M9", 363.860, 9.860],
     ["M9", 363.860, 13.860],
     ["M9", 363.860, 17.860],
     ["M9", 363.860, 21.860],
@@ -440,9 +418,7 @@ sources.VSS = [
     ["M9", 363.860, 171.860],
     ["M9", 363.860, 205.860],
     ["M9", 363.860, 209.860],
-    ["M9", 363.860, 213.860],
-    ["M9", 363.860, 217.860],
-    ["M9", 363.860, 221.860]
+    ["M9", 363.860, 213.860]
 ]
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,13 @@ global_placement -incremental -density $place_density -timing_driven
 
 estimate_parasitics -placement
 buffer_ports
+
+# Case analysis holds scan_en constant in both modes, and repair skips a
+# constant net, which left its 24,000 enable pins over the slew limit. It
+# is lifted while the design rules are repaired.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_tie_fanout -separation 5 [join [lrange $tie_cells 2 3] /]
 repair_tie_fanout -separation 5 [join [lrange $tie_cells 0 1] /]
 detailed_placement

@@ -25,9 +25,9 @@ set channel [open $view_sdc w]
 puts $channel $constraints
 close $channel
 
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 read_spef $::env(FINAL)/$block_name.spef
 
 write_timing_model -library_name ${block_name}_$corner $stage_dir/${block_name}_$corner.lib

@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Hold on extracted wires
-# Estimates before the route put the tree far from its routed arrival, so
-# hold is mended here, on the extracted parasitics of both corners. The
-# SRAM write-data pins are the usual ends.
+# Hold is mended once more on the extracted parasitics of both corners,
+# because the route and fill move loads after the last estimate. The SRAM
+# write-data pins, which need about 50 ps, are the usual ends.
 eco_round {
     repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
 }

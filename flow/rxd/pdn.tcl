@@ -69,16 +69,35 @@ proc strap_centres {net layer vertical} {
     lsort -integer [dict keys $centres]
 }
 
+# Lowest and highest y that a rail's M9 straps reach
+proc strap_reach {net} {
+    set low ""
+    set high ""
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+            if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+        }
+    }
+    list $low $high
+}
+
+# A pad at the end of a strap overhangs it, so its points beyond the
+# strap's reach are left out.
 proc write_bump_feeds {file} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set channel [open $file w]
     puts $channel "\[power\]"
     foreach net {VDD VSS} {
         set points {}
+        lassign [strap_reach $net] low high
         foreach x [strap_centres $net M9 1] {
             foreach y [strap_centres $net M8 0] {
                 for {set step -2} {$step <= 2} {incr step} {
-                    lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $step * $::bump_pad / 4}]]
+                    set point [expr {$y + $step * $::bump_pad / 4 * $dbu}]
+                    if {$point < $low || $point > $high} continue
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($point) / $dbu}]]
                 }
             }
         }

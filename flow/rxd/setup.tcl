@@ -128,22 +128,22 @@ set route_layer_adjustment 0.25
 # ----------------------------------------------------------------------------
 
 # Per-layer R (kohm/um) and C (fF/um) for placement and global-route
-# estimates, fitted by scripts/fit_rc.tcl to the extraction of run R07
-# (32,000 signal and 1,300 clock nets of 10 um or more, global-route
-# lengths against extracted totals). Vias and M1 keep the kit's values.
+# estimates, fitted by scripts/fit_rc.tcl to the extraction of run R09
+# (9,245 signal and 865 clock nets of 50 um or more, global-route lengths
+# against extracted totals). Vias and M1 keep the kit's values.
 set layer_rc {
-    M2  4.7634e-02 1.8793e-01
-    M3  3.2312e-02 1.3395e-01
-    M4  2.5042e-02 1.7178e-01
-    M5  2.4053e-02 1.6527e-01
-    M6  1.5873e-02 1.6924e-01
-    M7  2.0738e-02 1.5418e-01
+    M2  4.7909e-02 2.5006e-01
+    M3  3.0411e-02 1.2864e-01
+    M4  2.3720e-02 1.8454e-01
+    M5  2.2077e-02 1.6243e-01
+    M6  1.4487e-02 1.6022e-01
+    M7  1.8618e-02 1.4344e-01
 }
 
 # Placement estimates, from the same fit: extracted totals over routed
-# length of all signal nets and of all clock nets.
-set signal_wire_rc {2.8532e-02 1.8351e-01}
-set clock_wire_rc  {3.5920e-02 1.4852e-01}
+# length of those signal nets and of those clock nets.
+set signal_wire_rc {2.7148e-02 1.8491e-01}
+set clock_wire_rc  {2.9336e-02 1.5173e-01}
 
 # ----------------------------------------------------------------------------
 # Placement
