@@ -224,3 +224,4 @@ clean:
 
 include checks.mk
 include ci.mk
+include formal/model.mk

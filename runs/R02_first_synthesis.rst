@@ -44,8 +44,9 @@ planned value, while the choice stands open.
 3 Notes
 =======
 
-Synthesis warned (FLOW-064) that runs from power-up give x at
+Synthesis warned that runs from power-up give x at
 ``g_pipe[0].u_pipe.g_srq[0].u_srq.u_macro`` and 16 more, where the RTL has a
-value because both arms of a choice agree. The unknown comes from
+value because both arms of a choice agree (``tools/log_excerpts.rst``).
+The unknown comes from
 ``u_init.core_reset`` and 7 more. This concerns the four-state simulation of
 the netlist, not the layout.

@@ -17,7 +17,10 @@ all:
 .. code-block:: text
 
    [INFO RCX-0045] Extract 106585 nets, 1785294 pieces of metal, 1380349 ccs
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
+
+The layout tool's next line says that timing and power see no wires until a
+SPEF of the extraction is written and read again (its own words are kept in
+``tools/log_excerpts.rst``).
 
 The clock insertion of about 229 ps after the route was therefore that of
 cells alone, and the global-route estimate of about 433 ps was the nearer

@@ -2,7 +2,7 @@
 # check_correlation.tcl : estimated against extracted wire delay and WNS
 # ----------------------------------------------------------------------------
 
-# laypnr -exit scripts/check_correlation.tcl, with ROUTED (a routed
+# Run by the layout tool (make correlation), with ROUTED (a routed
 # database), GRT_FIGURES (figures.txt of the global-route stage),
 # SIGNOFF_REPORT (report.json of a sign-off run with slack) and STAGE_DIR.
 

@@ -2,7 +2,7 @@
 # fit_rc.tcl : per-layer wire R and C fitted to extraction
 # ----------------------------------------------------------------------------
 
-# laypnr -exit scripts/fit_rc.tcl, with ROUTED set to a routed database and
+# Run by the layout tool, with ROUTED set to a routed database and
 # STAGE_DIR to the folder for the fit. Prints the lines for the setup file.
 
 source flow/lib/common.tcl
