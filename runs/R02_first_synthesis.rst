@@ -45,8 +45,8 @@ planned value, while the choice stands open.
 =======
 
 Synthesis warned that runs from power-up give x at
-``g_pipe[0].u_pipe.g_srq[0].u_srq.u_macro`` and 16 more, where the RTL has a
+``g_pipe[0].u_pipe.g_srq[0].u_srq.u_macro`` and other SRQ macro pins, where the RTL has a
 value because both arms of a choice agree (``tools/log_excerpts.rst``).
 The unknown comes from
-``u_init.core_reset`` and 7 more. This concerns the four-state simulation of
+``u_init.core_reset`` and a few more registers. This concerns the four-state simulation of
 the netlist, not the layout.
