@@ -164,8 +164,9 @@ $(BUILD)/views/$(BLOCK)_%.lib: $(BUILD)/final/$(BLOCK).def flow/lib/views.tcl
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-# The layout through detailed routing, judged on supplies, unrouted nets,
-# router markers and slack that signoff/pending does not list, then the
+# The layout through detailed routing, judged on supplies, unrouted nets and
+# router markers, then the hold ECO on the routed database, judged on slack
+# that signoff/pending does not list, then the
 # early sign-off and the floorplan check of the placed design, the bad case
 # that must fail that check, and the proof that the routed netlist equals
 # the RTL
@@ -177,7 +178,8 @@ ci-flow:
 	     $$1 == "unrouted_nets" && $$2 != 0 { print "FAIL " $$2 " unrouted nets"; bad = 1 } \
 	     $$1 == "router_markers" && $$2 != 0 { print "FAIL " $$2 " router markers"; bad = 1 } \
 	     END { exit bad }' $$figures || status=1; \
-	if awk '/_ps / && $$2 < 0 { print "negative " $$1 " " $$2; found = 1 } END { exit !found }' $$figures \
+	$(MAKE) eco || status=1; \
+	if awk '/_ps / && $$2 < 0 { print "negative " $$1 " " $$2; found = 1 } END { exit !found }' $(BUILD)/eco/reports/figures.txt \
 	    && ! grep -qs "^$(BLOCK):slack" signoff/pending; then echo "FAIL negative slack not in signoff/pending"; status=1; fi; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
