@@ -39,4 +39,5 @@ marks a figure that the stage does not give.
    R07   3     detailed route  (+104.3)   0         (-49.0)    690       0            16448  R07
    R08   3     full sign-off   +32.6      0         +8.8       669       0            18814  R08, R09
    R09   3     sign-off timing +38.5      0         +8.8       700       0            18854  R09
+   R10   3     ECO            +18.8      0         +9.5       --        0            18632  R10
    ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========
