@@ -80,8 +80,9 @@ Open, each with its row in `signoff/pending`:
 - The clock tree is the tree builder's own from the south pin, with the SRAM clock
   pins hung on it afterwards. No trunk along the spine is drawn yet.
 
-The committed flow settings were refitted after R09 and the layout has not
-been rebuilt with them since.
+The flow settings were refitted after R09. R10 rebuilt the layout with
+them, as CI does, and closed at +18.8 ps setup and +9.5 ps hold after its
+ECO by the flow's own timing. No sign-off run was made on R10.
 
 The block is not signed off: no whole `signoff` run has passed yet.
 
