@@ -131,3 +131,17 @@ min    = 1500
 figure = "throughput_ratio"
 value  = "bench_headers_per_kcycle / (2000 - 1000 / bench_pipes)"
 min    = 0.99
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze: N = 3, 63% utilisation, 1.6:1 with west and east short
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 93850
+
+[[goal]]
+figure = "core_aspect"
+value  = "core_width_um / core_height_um"
+min    = 1.59
+max    = 1.61
