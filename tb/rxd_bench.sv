@@ -899,6 +899,18 @@ package rxd_bench_pkg;
       expect_code(t, code, what);
     endtask
 
+    // The same on either lane.
+    task single_on(int lane, int q, int kind, int paylen, bit [31:0] msglen, int code, string what,
+                   output int t);
+      if (lane == 0)
+        push0(hdr(q, kind, model.tc_epsn[q], paylen, msglen), t);
+      else
+        push1(hdr(q, kind, model.tc_epsn[q], paylen, msglen), t);
+      push_gap(2);
+      flush();
+      expect_code(t, code, what);
+    endtask
+
     // A last packet on an open QP, whose freed identifier is returned.
     task close_one(int q, output int id);
       int t;
@@ -2728,6 +2740,7 @@ package rxd_bench_pkg;
       wait_quiet();
       check_counters();
       ecc_cases();
+      ecc_lanes();
       check_counters();
       need(model.stat_err_results, 4, "error result");
       need(model.stat_err_completions, 2, "error completion");
@@ -2913,6 +2926,85 @@ package rxd_bench_pkg;
       passed("S4 uncorrectable message word without a credit");
       passed("M4 uncorrectable message word without a credit");
       census(0, 1200, "every identifier after the failed message");
+    endtask
+
+    // Correctable message words read on both lanes from every bank, by middle
+    // and last packets. The injected error lands in offset bit 0, so the first
+    // packet's paylen alternates between even and odd to correct that bit both
+    // ways. Which bank is granted is not specified, so rounds go on until every
+    // lane, bank and reader kind has been seen.
+    task ecc_lanes();
+      bit        seen [2][4][2];
+      int        polarity [2][2];
+      int        left;
+      int        q;
+      int        t;
+      int        id;
+      int        lane;
+      int        reader;
+      int        kind;
+      int        paylen;
+      int        round;
+      bit [31:0] counted;
+      string     what;
+
+      foreach (seen[l, b, r])
+        seen[l][b][r] = 0;
+      foreach (polarity[l, p])
+        polarity[l][p] = 0;
+      left = 16;
+      take_spare(0, 56, -1, q);
+
+      for (round = 0; left > 0; round++) begin
+        if (round == 80)
+          die($sformatf("correctable message words: %0d lane, bank and reader combinations unseen after 80 rounds", left));
+
+        // first packet, whose write takes the error
+        paylen = 300 + round % 2;
+        inject(2, 0);
+        single(q, K_FIRST, paylen, 4 * paylen, -1, "first packet whose write takes a single error", t);
+        id = oc_res[t][34:25];
+        wait_cycles(20);
+        injected();
+
+        // reader: the first lane and kind that this bank still lacks
+        lane = round % 2;
+        reader = (round / 2) % 2;
+        for (int k = 3; k >= 0; k--)
+          if (!seen[k / 2][id % 4][k % 2]) begin
+            lane = k / 2;
+            reader = k % 2;
+          end
+        kind = (reader == 0) ? K_MIDDLE : K_LAST;
+        what = $sformatf("%s packet on lane %0d reading identifier %0d with offset bit 0 inverted",
+                         (reader == 0) ? "middle" : "last", lane, id);
+
+        counted = model.cnt_corrected;
+        single_on(lane, q, kind, 100, 0, -1, what, t);
+        expect_offset(t, paylen, what);
+        if (oc_res[t][0])
+          die($sformatf("%s: error bit set", what));
+        if (model.cnt_corrected != counted + 1)
+          die($sformatf("model: %s counted %0d corrected errors", what, model.cnt_corrected - counted));
+        ring_check(8'h13, $sformatf("ECC_CORRECTED after the %s", what));
+
+        // the corrected word written back by a middle packet
+        if (reader == 0) begin
+          single_on(lane, q, K_LAST, 100, 0, -1, "last packet after the corrected write-back", t);
+          expect_offset(t, paylen + 100, "last packet after the corrected write-back");
+        end
+
+        if (!seen[lane][id % 4][reader])
+          left--;
+        seen[lane][id % 4][reader] = 1;
+        polarity[lane][paylen % 2]++;
+      end
+
+      for (int l = 0; l < 2; l++)
+        for (int p = 0; p < 2; p++)
+          need(polarity[l][p], 1, $sformatf("correction of offset bit 0 to %0d on lane %0d", p, l));
+      ring_check(8'h14, "ECC_UNCORRECTED after the correctable message words");
+      passed($sformatf("correctable message word on both lanes, every bank, middle and last (%0d rounds)", round));
     endtask
 
     // ========================================================================
