@@ -5,6 +5,11 @@
 include = "signoff/rxd.limits.toml"
 design  = "design.json"
 
+# The timing audit of the routed block walks every port and clock pair on
+# one thread; at 120,000 cells it did not end within three times its
+# standard time-out, so every time-out is taken eight times.
+patience = 8
+
 # The layout judged; -D layout=build/flow/route/route.def, say, for an
 # earlier stage
 [vars]
