@@ -156,3 +156,64 @@ slvt-bad:
 	fi
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay and skew of the routed layout
+# ----------------------------------------------------------------------------
+
+# Parasitics: each corner's SPEF of the sign-off run in SIGNOFF_DIR, else
+# CLOCK_SPEF, else an extraction in the session
+CLOCK_FIGURES ?= build/clock_figures
+CLOCK_LAYOUT  ?= $(BUILD)/final/$(BLOCK).odb
+CLOCK_SDC     ?= constraints/func.sdc
+CLOCK_SPEF    ?=
+SIGNOFF_DIR   ?=
+CLOCK_THREADS ?= 4
+
+.PHONY: clock-figures clock-figures-bad
+
+# $(call clock_session,FOLDER,CORNER,SDC,SPEF,SIGNOFF FOLDER): one corner
+# in a session of its own, so that no figure mixes the corners
+define clock_session
+rm -rf $(1); \
+mkdir -p $(1); \
+STAGE_DIR=$(1) CORNER=$(2) ROUTED=$(CLOCK_LAYOUT) CLOCK_SDC=$(3) SPEF=$(4) SIGNOFF_DIR=$(5) THREADS=$(CLOCK_THREADS) \
+    timeout $(CHECK_TIME_S) $(LAYOUT) scripts/clock_figures.tcl > $(1)/log 2>&1
+endef
+
+clock-figures:
+	@test -f $(CLOCK_LAYOUT) || { echo "FAIL clock-figures: no layout $(CLOCK_LAYOUT)"; exit 1; }
+	@status=0; \
+	rm -f $(CLOCK_FIGURES)/clock_figures.tsv $(CLOCK_FIGURES)/clock_figures.txt; \
+	for corner in slow fast; do \
+	    log=$(CLOCK_FIGURES)/$$corner/log; \
+	    if $(call clock_session,$(CLOCK_FIGURES)/$$corner,$$corner,$(CLOCK_SDC),$(CLOCK_SPEF),$(SIGNOFF_DIR)); then \
+	        grep -h "^session" $$log; \
+	    else \
+	        status=1; \
+	        grep -h "^FAIL" $$log || echo "FAIL clock-figures: the $$corner session stopped without a reason, see $$log"; \
+	    fi; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	table=$(CLOCK_FIGURES)/clock_figures; \
+	{ head -1 $(CLOCK_FIGURES)/slow/figures.tsv \
+	    && tail -q -n +2 $(CLOCK_FIGURES)/slow/figures.tsv $(CLOCK_FIGURES)/fast/figures.tsv; } > $$table.tsv \
+	    && cut -f 1-8,11,12 $$table.tsv | column -t -s "$$(printf '\t')" > $$table.txt \
+	    && { echo; grep -h "^parasitics" $(CLOCK_FIGURES)/slow/log $(CLOCK_FIGURES)/fast/log; } >> $$table.txt \
+	    && cat $$table.txt
+
+# ring_clk moved onto a data port has no sinks, and a sign-off folder with
+# no parasitics gives no SPEF. The script must fail on each.
+clock-figures-bad:
+	@test -f $(CLOCK_LAYOUT) || { echo "FAIL clock-figures-bad: no layout $(CLOCK_LAYOUT)"; exit 1; }
+	@bad=$(CLOCK_FIGURES)/bad; \
+	$(call clock_session,$$bad/sinks,slow,tests/cases/clock_figures_bad.sdc,,); sinks=$$?; \
+	$(call clock_session,$$bad/spef,slow,$(CLOCK_SDC),,$$bad/no_signoff); spef=$$?; \
+	if [ $$sinks -ne 0 ] && grep -q "^FAIL clock-figures: ring_clk has no sinks" $$bad/sinks/log \
+	    && [ $$spef -ne 0 ] && grep -q "^FAIL clock-figures: no SPEF" $$bad/spef/log; then \
+	    echo "PASS clock-figures-bad: the script failed on tests/cases/clock_figures_bad.sdc and on a missing SPEF"; \
+	    grep -h "^FAIL" $$bad/sinks/log $$bad/spef/log | sed 's/^/    /'; \
+	else \
+	    echo "FAIL clock-figures-bad: exit status $$sinks for the bad constraints and $$spef for the missing SPEF, see $$bad"; \
+	    exit 1; \
+	fi
