@@ -151,14 +151,74 @@ $(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def
 $(BUILD)/final/$(BLOCK).png: $(BUILD)/final/$(BLOCK).def
 	DEF=$< IMAGE=$@ IMAGE_WIDTH=480 openroad -gui -exit flow/lib/image.tcl > $(@D)/image.log 2>&1
 
-# Hand-off views beside build/flow/final: abstract LEF and one timing view
-# a corner, each corner in a session of its own
-views: $(BUILD)/views/$(BLOCK)_slow.lib $(BUILD)/views/$(BLOCK)_fast.lib
+# Hand-off views of the routed block: GDS, abstract LEF and netlist, and at
+# each corner the timing view, the SPEF and the constraints of each mode
+VIEWS        ?= $(BUILD)/views
+VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
 
-$(BUILD)/views/$(BLOCK)_%.lib: $(BUILD)/final/$(BLOCK).def flow/lib/views.tcl
+views: $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).lef \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib $(VIEWS)/$(BLOCK)_$(corner).spef \
+           $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK)_$(mode)_$(corner).sdc))
+
+$(VIEWS)/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).gds
 	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_CORNER=$* \
+	cp $< $@
+
+$(VIEWS)/$(BLOCK).v: $(BUILD)/final/$(BLOCK).def
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(BLOCK).v $@
+
+# The SPEF of both corners comes from one extraction in OpenROAD, as at
+# sign-off. Each corner then has a session of its own for its timing view
+# (the slow one also writes the LEF), and one for each mode's constraints.
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).spef)
+
+$(VIEW_SPEFS) &: $(BUILD)/final/$(BLOCK).def flow/lib/views.tcl flow/$(BLOCK)/setup.tcl
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_STEP=parasitics \
+	    openroad -exit flow/lib/views.tcl > $(@D)/parasitics.log 2>&1 || { tail -20 $(@D)/parasitics.log; exit 1; }
+
+$(VIEWS)/$(BLOCK)_%.lib: $(VIEWS)/$(BLOCK)_%.spef constraints/func.sdc
+	STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_STEP=model VIEW_CORNER=$* \
 	    $(call lay_out,views) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK)_slow.lib ;
+
+$(VIEWS)/$(BLOCK)_func_%.sdc $(VIEWS)/$(BLOCK)_shift_%.sdc: $(VIEWS)/$(BLOCK)_%.spef $(CONSTRAINTS)
+	for mode in $(VIEW_MODES); do \
+	    STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_STEP=constraints VIEW_CORNER=$* VIEW_MODE=$$mode \
+	        $(call lay_out,views) > $(@D)/$${mode}_$*.log 2>&1 || { tail -20 $(@D)/$${mode}_$*.log; exit 1; }; \
+	done
+
+# Port timing of the views at a top level against that of the sign-off run
+# in SIGNOFF_TIMING, at the slow and the fast corner
+COMPARE_DIR ?= $(VIEWS)/compare
+
+.PHONY: compare-views compare-views-bad
+compare-views:
+	@mkdir -p $(COMPARE_DIR)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    STAGE_DIR=$(COMPARE_DIR) VIEWS=$(VIEWS) VIEW_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+	        $(LAYOUT) scripts/compare_views.tcl > $(COMPARE_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|DIFF|WORST)" $(COMPARE_DIR)/$$corner.log || \
+	        { echo "FAIL no result, see $(COMPARE_DIR)/$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# A sign-off table without its reference rows, which the comparison must
+# refuse
+compare-views-bad:
+	@mkdir -p $(VIEWS)
+	@bad=$(VIEWS)/compare_bad; \
+	if $(MAKE) --no-print-directory compare-views COMPARE_DIR=$$bad SIGNOFF_TIMING=tests/cases/compare_views_bad > $$bad.log 2>&1; then \
+	    echo "FAIL compare-views-bad: the comparison passed tests/cases/compare_views_bad"; exit 1; \
+	elif grep -q "^FAIL SS: no reference rows" $$bad.log; then \
+	    echo "PASS compare-views-bad: the comparison failed on tests/cases/compare_views_bad"; \
+	else \
+	    echo "FAIL compare-views-bad: the comparison failed for another reason, see $$bad.log"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
