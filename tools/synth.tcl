@@ -5,7 +5,7 @@
 # gatesyn tools/synth.tcl OUT_DIR RTL_FILES..
 set out_dir   [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
-source flow/rxd/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 set_thread_count $threads
 read_liberty {*}$synth_libs
