@@ -6,62 +6,14 @@ source flow/lib/common.tcl
 load_stage $::env(PLACE)
 source flow/$block_name/clock.tcl
 
-# The port or gate that drives a clock net, above any buffers
-proc clock_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq ""} { return "" }
-        set inputs [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-        if {[llength $inputs] != 1} { return [$driver getName] }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
-
-# SRAM clock pins off the clock
-set block [ord::get_db_block]
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm $clock_macro_pins]
-    dict set macro_clocks $iterm [clock_root [$iterm getNet]]
-    $iterm disconnect
-}
-
+# Planned leads and lags are set as pin latencies, which the tree builder
+# builds as skew, and are taken off once the tree stands.
+foreach {pins latency} $clock_pin_latencies { set_clock_latency $latency $pins }
+set clock_tree_options {}
+hook clock_tree_options
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew_ps -sink_clustering_enable
-
-# Leaf nets of the tree by root, each with its driver's place
-set leaves {}
-foreach net [$block getNets] {
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { incr sinks }
-    }
-    if {!$sinks || $driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
-    lassign [$driver getAvgXY] found x y
-    dict lappend leaves [clock_root $net] [list $net $x $y]
-}
-
-# Each SRAM clock pin joins the nearest leaf of its own clock
-dict for {iterm root} $macro_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 1e18
-    foreach leaf [dict get $leaves $root] {
-        lassign $leaf net u v
-        set distance [expr {abs($u - $x) + abs($v - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $iterm connect $best
-}
+    -max_skew $clock_max_skew_ps {*}$clock_tree_options
+foreach {pins latency} $clock_pin_latencies { unset_clock_latency $pins }
 hook clock_tree
 detailed_placement
 
@@ -73,6 +25,11 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin_ps
 repair_timing -hold -hold_margin $cts_hold_margin_ps
+
+# Scan enable, with its case lifted, as at global route
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin $scan_enable_slew_margin_pct -cap_margin $scan_enable_slew_margin_pct
+set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 check_placement
 
