@@ -26,12 +26,12 @@ RTL_FILES ?= $(filter-out %/fakeram_256x128.v %/fakeram_256x64.v, \
 CONSTRAINTS      := constraints/func.sdc constraints/shift.sdc
 COMMON_SCRIPTS   := flow/lib/common.tcl flow/$(BLOCK)/setup.tcl $(CONSTRAINTS) $(wildcard $(HOOKS)/*.tcl)
 FLOORPLAN_INPUTS := $(COMMON_SCRIPTS) flow/lib/floorplan.tcl flow/lib/scan.tcl \
-                    flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl
+                    flow/$(BLOCK)/floorplan.tcl
 PLACE_INPUTS     := $(COMMON_SCRIPTS) flow/lib/place.tcl flow/lib/scan.tcl
 CTS_INPUTS       := $(COMMON_SCRIPTS) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
 GRT_INPUTS       := $(COMMON_SCRIPTS) flow/lib/grt.tcl
 ROUTE_INPUTS     := $(COMMON_SCRIPTS) flow/lib/route.tcl
-ECO_INPUTS       := $(COMMON_SCRIPTS) flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl
+ECO_INPUTS       := $(COMMON_SCRIPTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(BLOCK)/eco.tcl
 FINAL_INPUTS     := $(COMMON_SCRIPTS) flow/lib/final.tcl
 
 # ----------------------------------------------------------------------------
@@ -119,9 +119,13 @@ $(BUILD)/route/route.def: $(BUILD)/keys/route.key
 	    $(call lay_out,route) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@cat $(@D)/reports/figures.txt
 
+# The ECO repairs on the routed layout as sign-off extracts it, in
+# OpenROAD, since the layout tool's extraction differs from sign-off's.
 $(BUILD)/eco/eco.def: $(BUILD)/keys/eco.key
 	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) ROUTE=$(BUILD)/route/route.odb \
+	DEF=$(BUILD)/route/route.def SPEFS=$(@D)/route.spef \
+	    openroad -exit flow/lib/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	STAGE_DIR=$(@D) ROUTE=$(BUILD)/route/route.odb ROUTE_SPEF=$(@D)/route.spef \
 	    $(call lay_out,eco) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@cat $(@D)/reports/figures.txt
 
@@ -174,7 +178,7 @@ $(VIEWS)/$(BLOCK).v: $(BUILD)/final/$(BLOCK).def
 # (the slow one also writes the LEF), and one for each mode's constraints.
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).spef)
 
-$(VIEW_SPEFS) &: $(BUILD)/final/$(BLOCK).def flow/lib/views.tcl flow/$(BLOCK)/setup.tcl
+$(VIEW_SPEFS) &: $(BUILD)/final/$(BLOCK).def flow/lib/views.tcl flow/lib/extract.tcl flow/$(BLOCK)/setup.tcl
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_STEP=parasitics \
 	    openroad -exit flow/lib/views.tcl > $(@D)/parasitics.log 2>&1 || { tail -20 $(@D)/parasitics.log; exit 1; }

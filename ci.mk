@@ -30,13 +30,20 @@ ci-bench:
 # ----------------------------------------------------------------------------
 
 # Every stage from scratch, the whole sign-off run, then the project's own
-# checks, which read its timing
+# checks, which read its timing, and the hand-off views. SIGNOFF_FLAGS may
+# add --record or --release to the run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   ?= build/signoff_full
+
 signoff:
-	rm -rf $(BUILD) build/checks
+	rm -rf $(BUILD) build/checks build/clock_figures
 	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	status=$$?; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) correlation SIGNOFF_TIMING=build/signoff_full || status=1; \
-	$(MAKE) check-margins SIGNOFF_TIMING=build/signoff_full || status=1; \
+	$(MAKE) correlation SIGNOFF_TIMING=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-margins SIGNOFF_TIMING=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-figures SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) compare-views SIGNOFF_TIMING=$(SIGNOFF_OUT) || status=1; \
 	exit $$status

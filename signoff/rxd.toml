@@ -107,6 +107,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # the end of its strap are left out.
 [power]
 sources.VDD = [
+    ["M9", 38.860, 30.860],
+    ["M9", 38.860, 34.860],
     ["M9", 38.860, 38.860],
     ["M9", 38.860, 42.860],
     ["M9", 38.860, 46.860],
@@ -128,6 +130,8 @@ sources.VDD = [
     ["M9", 38.860, 230.860],
     ["M9", 38.860, 234.860],
     ["M9", 38.860, 238.860],
+    ["M9", 88.860, 30.860],
+    ["M9", 88.860, 34.860],
     ["M9", 88.860, 38.860],
     ["M9", 88.860, 42.860],
     ["M9", 88.860, 46.860],
@@ -149,6 +153,8 @@ sources.VDD = [
     ["M9", 88.860, 230.860],
     ["M9", 88.860, 234.860],
     ["M9", 88.860, 238.860],
+    ["M9", 138.860, 30.860],
+    ["M9", 138.860, 34.860],
     ["M9", 138.860, 38.860],
     ["M9", 138.860, 42.860],
     ["M9", 138.860, 46.860],
@@ -170,6 +176,8 @@ sources.VDD = [
     ["M9", 138.860, 230.860],
     ["M9", 138.860, 234.860],
     ["M9", 138.860, 238.860],
+    ["M9", 188.860, 30.860],
+    ["M9", 188.860, 34.860],
     ["M9", 188.860, 38.860],
     ["M9", 188.860, 42.860],
     ["M9", 188.860, 46.860],
@@ -191,6 +199,8 @@ sources.VDD = [
     ["M9", 188.860, 230.860],
     ["M9", 188.860, 234.860],
     ["M9", 188.860, 238.860],
+    ["M9", 238.860, 30.860],
+    ["M9", 238.860, 34.860],
     ["M9", 238.860, 38.860],
     ["M9", 238.860, 42.860],
     ["M9", 238.860, 46.860],
@@ -212,6 +222,8 @@ sources.VDD = [
     ["M9", 238.860, 230.860],
     ["M9", 238.860, 234.860],
     ["M9", 238.860, 238.860],
+    ["M9", 288.860, 30.860],
+    ["M9", 288.860, 34.860],
     ["M9", 288.860, 38.860],
     ["M9", 288.860, 42.860],
     ["M9", 288.860, 46.860],
@@ -233,6 +245,8 @@ sources.VDD = [
     ["M9", 288.860, 230.860],
     ["M9", 288.860, 234.860],
     ["M9", 288.860, 238.860],
+    ["M9", 338.860, 30.860],
+    ["M9", 338.860, 34.860],
     ["M9", 338.860, 38.860],
     ["M9", 338.860, 42.860],
     ["M9", 338.860, 46.860],
@@ -277,6 +291,8 @@ sources.VSS = [
     ["M9", 13.860, 205.860],
     ["M9", 13.860, 209.860],
     ["M9", 13.860, 213.860],
+    ["M9", 13.860, 217.860],
+    ["M9", 13.860, 221.860],
     ["M9", 63.860, 13.860],
     ["M9", 63.860, 17.860],
     ["M9", 63.860, 21.860],
@@ -298,6 +314,8 @@ sources.VSS = [
     ["M9", 63.860, 205.860],
     ["M9", 63.860, 209.860],
     ["M9", 63.860, 213.860],
+    ["M9", 63.860, 217.860],
+    ["M9", 63.860, 221.860],
     ["M9", 113.860, 13.860],
     ["M9", 113.860, 17.860],
     ["M9", 113.860, 21.860],
@@ -319,6 +337,8 @@ sources.VSS = [
     ["M9", 113.860, 205.860],
     ["M9", 113.860, 209.860],
     ["M9", 113.860, 213.860],
+    ["M9", 113.860, 217.860],
+    ["M9", 113.860, 221.860],
     ["M9", 163.860, 13.860],
     ["M9", 163.860, 17.860],
     ["M9", 163.860, 21.860],
@@ -340,6 +360,8 @@ sources.VSS = [
     ["M9", 163.860, 205.860],
     ["M9", 163.860, 209.860],
     ["M9", 163.860, 213.860],
+    ["M9", 163.860, 217.860],
+    ["M9", 163.860, 221.860],
     ["M9", 213.860, 13.860],
     ["M9", 213.860, 17.860],
     ["M9", 213.860, 21.860],
@@ -361,6 +383,8 @@ sources.VSS = [
     ["M9", 213.860, 205.860],
     ["M9", 213.860, 209.860],
     ["M9", 213.860, 213.860],
+    ["M9", 213.860, 217.860],
+    ["M9", 213.860, 221.860],
     ["M9", 263.860, 13.860],
     ["M9", 263.860, 17.860],
     ["M9", 263.860, 21.860],
@@ -382,6 +406,8 @@ sources.VSS = [
     ["M9", 263.860, 205.860],
     ["M9", 263.860, 209.860],
     ["M9", 263.860, 213.860],
+    ["M9", 263.860, 217.860],
+    ["M9", 263.860, 221.860],
     ["M9", 313.860, 13.860],
     ["M9", 313.860, 17.860],
     ["M9", 313.860, 21.860],
@@ -403,6 +429,8 @@ sources.VSS = [
     ["M9", 313.860, 205.860],
     ["M9", 313.860, 209.860],
     ["M9", 313.860, 213.860],
+    ["M9", 313.860, 217.860],
+    ["M9", 313.860, 221.860],
     ["M9", 363.860, 13.860],
     ["M9", 363.860, 17.860],
     ["M9", 363.860, 21.860],
@@ -423,7 +451,9 @@ sources.VSS = [
     ["M9", 363.860, 171.860],
     ["M9", 363.860, 205.860],
     ["M9", 363.860, 209.860],
-    ["M9", 363.860, 213.860]
+    ["M9", 363.860, 213.860],
+    ["M9", 363.860, 217.860],
+    ["M9", 363.860, 221.860]
 ]
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,13 @@ proc set_wire_values {} {
     set_wire_rc -clock  -resistance [lindex $::clock_wire_rc 0]  -capacitance [lindex $::clock_wire_rc 1]
 }
 
+# Tracks that global routing leaves to the detailed router, by layer
+proc set_route_adjustments {} {
+    foreach {layer share} $::route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}
+
 # Constraints, wire values and barred cells, after each load
 proc read_constraints {} {
     read_sdc constraints/func.sdc
@@ -43,11 +50,17 @@ proc read_constraints {} {
     hook constraints
 }
 
-# Timing reads an extraction only through a SPEF
+# Timing reads an extraction only through a SPEF, and each corner takes it
+# on its own. Read once, the fast corner timed hold 6 to 8 ps better than
+# sign-off (R13).
+proc read_parasitics {file} {
+    foreach corner {slow fast} { read_spef -corner $corner $file }
+}
+
 proc extract_for_timing {} {
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
     write_spef $::stage_dir/$::block_name.spef
-    read_spef $::stage_dir/$::block_name.spef
+    read_parasitics $::stage_dir/$::block_name.spef
 }
 
 proc load_stage {from} {
@@ -73,7 +86,11 @@ proc report_stage {name} {
     set reports $::stage_dir/reports
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.rpt
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/hold.rpt
+
+    # The scan enable is constant under case analysis, which hides its slew
+    unset_case_analysis [get_ports $::scan_enable]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+    set_case_analysis 0 [get_ports $::scan_enable]
     report_design_area > $reports/area.rpt
 
     set block [ord::get_db_block]

@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-extract_for_timing
+# The repair reads the routed layout as sign-off extracts it
+read_parasitics $::env(ROUTE_SPEF)
 report_checks -path_delay min -group_path_count 20 -format end > $stage_dir/reports/hold_before.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/reports/setup_before.rpt
 
@@ -34,8 +35,9 @@ proc eco_round {edits} {
     set block [ord::get_db_block]
     remove_fillers
 
-    # Guides are not kept in the database, so the global route is made again
-    set_global_routing_layer_adjustment [join $::signal_layers -] $::route_layer_adjustment
+    # The routed wires stand, so the global route is made again for the
+    # incremental route that follows
+    set_route_adjustments
     global_route -allow_congestion
     global_route -start_incremental
 
@@ -61,6 +63,14 @@ proc eco_round {edits} {
         incr touched
     }
     puts "ECO round $::eco_round: $touched nets rerouted"
+
+    # A round that changed nothing keeps its wires and parasitics
+    if {!$touched} {
+        global_route -end_incremental -allow_congestion
+        filler_placement $::fill_cells
+        global_connect
+        return
+    }
 
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $::stage_dir/reports/drc_$::eco_round.rpt \

@@ -21,4 +21,5 @@ write_verilog -remove_cells [concat $fill_cells $physical_only] $stage_dir/$bloc
 write_sdc $stage_dir/$block_name.sdc
 
 extract_for_timing
+hook final
 report_stage final

@@ -16,7 +16,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 1
 
-source flow/$block_name/pdn.tcl
 pdngen
 write_bump_feeds $stage_dir/bump_feeds.toml
 

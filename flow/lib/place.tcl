@@ -7,10 +7,12 @@ source flow/lib/scan.tcl
 
 load_stage $::env(FLOORPLAN)
 
-# First placement, then chains by location, then placement again with them
+# First placement, then chains by location, then placement again with them.
+# The second pass also spreads cells where the global router's estimate
+# overflows, which was the middle of the spine in the message unit.
 global_placement -density $place_density -skip_io
 scan_stitch
-global_placement -incremental -density $place_density -timing_driven
+global_placement -incremental -density $place_density -timing_driven -routability_driven
 
 estimate_parasitics -placement
 buffer_ports
@@ -19,7 +21,7 @@ buffer_ports
 # constant net, which left its 24,000 enable pins over the slew limit. It
 # is lifted while the design rules are repaired.
 unset_case_analysis [get_ports $scan_enable]
-repair_design
+repair_design -max_wire_length $max_wire_length_um
 set_case_analysis 0 [get_ports $scan_enable]
 repair_tie_fanout -separation 5 [join [lrange $tie_cells 2 3] /]
 repair_tie_fanout -separation 5 [join [lrange $tie_cells 0 1] /]

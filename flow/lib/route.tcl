@@ -9,9 +9,12 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# Guides are not kept in the database, so the global route is made again
-set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
-global_route -allow_congestion
+# The global route is made again from the repaired placement. The guides
+# that the global-route stage saved after its repair are patched, not
+# made anew, and routed from them R12 read -63.5 ps of setup on SRAM
+# read-data wires that the fresh route keeps within the ECO's reach.
+set_route_adjustments
+global_route -allow_congestion -verbose -congestion_report_file $stage_dir/reports/congestion.rpt
 
 detailed_route -output_drc $stage_dir/reports/drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \

@@ -8,34 +8,16 @@ set_thread_count $threads
 set stage_dir $::env(STAGE_DIR)
 set step      $::env(VIEW_STEP)
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-
 if {$step eq "parasitics"} {
 
     # ------------------------------------------------------------------------
     # Parasitics
     # ------------------------------------------------------------------------
 
-    # This step runs in OpenROAD on the final DEF, with the extractor and
-    # the settings of sign-off. The layout tool's own extractor gave 7.5%
-    # more capacitance than sign-off's on the same layout (R24).
-    read_def $::env(FINAL)/$block_name.def
-
-    # The technology LEF gives the vias no resistance, so each cut takes the
-    # kit's value, as at sign-off.
-    set channel [open $kit_dir/setRC.tcl]
-    foreach {- layer kohm} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $channel]] {
-        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
-    }
-    close $channel
-
-    define_process_corner -ext_model_index 0 rules
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-
-    # The kit's rules hold one RC model, which sign-off takes for the slow
-    # and the fast corner alike, so both corners get this extraction.
-    foreach corner {slow fast} { write_spef $stage_dir/${block_name}_$corner.spef }
+    # This step runs in OpenROAD on the final DEF, as sign-off extracts.
+    set ::env(DEF)   $::env(FINAL)/$block_name.def
+    set ::env(SPEFS) [lmap corner {slow fast} { string cat $stage_dir/${block_name}_$corner.spef }]
+    source flow/lib/extract.tcl
 
 } else {
 
@@ -48,6 +30,8 @@ if {$step eq "parasitics"} {
     # that corner's Liberty alone.
     set corner $::env(VIEW_CORNER)
     set spef   $stage_dir/${block_name}_$corner.spef
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
     foreach lib [set ${corner}_libs] { read_liberty $lib }
     read_db $::env(FINAL)/$block_name.odb
     read_spef $spef

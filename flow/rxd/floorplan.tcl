@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl : outline, macro bands and pins of rxd
+# floorplan.tcl : outline, macros, pins and grid of rxd
 # ----------------------------------------------------------------------------
 
 set utilisation   0.63
@@ -229,7 +229,6 @@ set edges {
     west  {hdr0_valid hdr0_data hdr1_valid hdr1_data dfr0_valid dfr0_data dfr1_valid dfr1_data}
     east  {res0_valid res0_data res1_valid res1_data cpl_valid cpl_data cpl_ready}
     north {upd_valid upd_data upd_ready}
-    south {scan_in ring_in_valid ring_in_data ring_rst_n ring_clk core_clk core_rst_n scan_en ring_out_valid ring_out_data scan_out}
 }
 set pin_layers {
     west  {M4 M6}
@@ -275,4 +274,177 @@ proc place_edge {edge ports layers} {
 
 foreach {edge ports} $edges {
     place_edge $edge $ports [dict get $pin_layers $edge]
+}
+
+# ----------------------------------------------------------------------------
+# South pins
+# ----------------------------------------------------------------------------
+
+# The ring unit sits in the channel between the south band's message-context
+# macros, so the ring, clock, reset and enable pins stand in one window
+# centred on that channel's mouth and run straight up it. Spread along the
+# whole edge, they ran under the macros to the mouth and overflowed the
+# horizontal tracks of the edge strip.
+set mc_south [lsort -real [lmap inst [lrange $mc 2 3] { expr {double([[$inst getBBox] xMin]) / $dbu} }]]
+set window_centre [expr {[lindex $mc_south 0] + $macro_width + $channel / 2}]
+set window_pins {}
+foreach port {ring_in_valid ring_in_data ring_rst_n ring_clk core_clk core_rst_n scan_en ring_out_valid ring_out_data} {
+    lappend window_pins {*}[bits_of $port]
+}
+set ring_chain [lindex [dict get $scan_domains ring_clk] 0]
+set window_pins [linsert $window_pins 0 "$scan_inputs\[$ring_chain\]"]
+lappend window_pins "$scan_outputs\[$ring_chain\]"
+
+set window_pitch 0.432
+set window_west [expr {$window_centre - $window_pitch * ([llength $window_pins] - 1) / 2}]
+set window_east [expr {$window_west + $window_pitch * ([llength $window_pins] - 1)}]
+
+proc south_pin {name x layer} {
+    set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $::dbu}]
+    place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size [list $width $::pin_depth] -force_to_die_boundary
+}
+
+set index 0
+foreach name $window_pins {
+    south_pin $name [expr {$window_west + $index * $window_pitch}] [lindex {M5 M7} [expr {$index % 2}]]
+    incr index
+}
+
+# Each core chain is stitched up the west half of its slice of the core and
+# down the east half, so its scan input and output stand under those halves.
+# Pins that would fall in the ring window move just outside it.
+set core_chains [dict get $scan_domains core_clk]
+set slice [expr {$core_width / [llength $core_chains]}]
+set index 0
+foreach chain $core_chains {
+    foreach {port quarter} [list $scan_inputs 0.25 $scan_outputs 0.75] {
+        set x [expr {$core_margin + ($index + $quarter) * $slice}]
+        if {$x > $window_west - 1.0 && $x < $window_east + 1.0} {
+            set x [expr {$x < $window_centre ? $window_west - 1.0 - $quarter : $window_east + 1.0 + $quarter}]
+        }
+        south_pin "$port\[$chain\]" $x M5
+    }
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The grid is defined here and built by the library after the taps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps of each rail sit 50 um apart in x and y, VSS midway between VDD.
+# The M9 straps run under the bump columns and the M8 straps under the
+# bump rows, so each bump lands on a crossing of its own rail.
+set bump_pitch   50.0
+set bump_offset  12.5
+set bump_pad     16.0
+set grid_width   1.6
+
+# Core grid
+
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# VDD and VSS straps on M5 alternate at half the pitch. Side by side, each
+# pair's via stacks to the rails of every row cut M4 tracks in one column,
+# where R12's global route overflowed in the spine.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width $grid_width -spacing [expr {$bump_pitch / 2 - $grid_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_offset - $grid_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $grid_width -spacing [expr {$bump_pitch / 2 - $grid_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_offset - $grid_width / 2}]
+
+# A second M8 strap of each rail between its bump rows. With bump rows
+# alone, the south edge lay 37 um from the nearest VDD strap and the north
+# edge 27 um from the nearest VSS strap, and R10 dropped 3.2% on VDD and
+# 2.2% on VSS there. These straps carry no bump.
+set extra_m8 {VDD 8.5 VSS 32.8}
+foreach {net centre} $extra_m8 {
+    add_pdn_stripe -grid core -layer M8 -nets $net -width $grid_width -pitch $bump_pitch \
+        -offset [expr {$centre - $grid_width / 2}]
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The deck wants 45 nm between V6 cuts and more between V8 cuts than
+# pdngen's default arrays leave.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+
+# M5 straps across each macro pick up its M4 supply rails
+define_pdn_grid -name sram -macro -cells $macro_names -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Bump feeds
+# ----------------------------------------------------------------------------
+
+# Sign-off feeds each rail at points along its M9 strap under every pad,
+# one bump at each crossing of the rail's own M9 strap and an M8 strap on
+# a bump row. Bump rows lie at the bump offset plus whole half pitches.
+proc strap_centres {net layer vertical} {
+    set centres {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+            dict set centres $centre 1
+        }
+    }
+    lsort -integer [dict keys $centres]
+}
+
+# Lowest and highest y that a rail's M9 straps reach
+proc strap_reach {net} {
+    set low ""
+    set high ""
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+            if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+        }
+    }
+    list $low $high
+}
+
+# A pad at the end of a strap overhangs it, so its points beyond the
+# strap's reach are left out.
+proc write_bump_feeds {file} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set channel [open $file w]
+    puts $channel "\[power\]"
+    foreach net {VDD VSS} {
+        set points {}
+        lassign [strap_reach $net] low high
+        set core_y [[[ord::get_db_block] getCoreArea] yMin]
+        foreach x [strap_centres $net M9 1] {
+            foreach y [strap_centres $net M8 0] {
+                set row [expr {(double($y - $core_y) / $dbu - $::bump_offset) / ($::bump_pitch / 2)}]
+                if {abs($row - round($row)) * $::bump_pitch / 2 > $::grid_width} continue
+                for {set step -2} {$step <= 2} {incr step} {
+                    set point [expr {$y + $step * $::bump_pad / 4 * $dbu}]
+                    if {$point < $low || $point > $high} continue
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($point) / $dbu}]]
+                }
+            }
+        }
+        puts $channel "sources.$net = \[\n    [join $points ",\n    "]\n\]"
+    }
+    close $channel
 }

@@ -77,7 +77,7 @@ set slvt_cells   [dict keys [dict filter $kit_cells key {*_ASAP7_75t_SL}]]
 set synth_dont_use  [lsort -unique [concat $physical_only $sub_unit $no_scan_twin $scan_cells]]
 set layout_dont_use [lsort -unique [concat $sub_unit $no_scan_twin]]
 
-# Repair may take SLVT cells, up to this share of all cells.
+# SLVT cells stay at most a quarter of all cells, which make slvt checks.
 set slvt_cap_pct 25
 
 # ----------------------------------------------------------------------------
@@ -117,37 +117,47 @@ set tap_distance  25
 # M1 holds the cells' own pins, so the router starts at M2.
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
-set grid_layers   {M8 M9}
 
-# Global routing leaves a quarter of each layer's tracks to the detailed
-# router, as the kit's own setting does.
-set route_layer_adjustment 0.25
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. M2 to M4 hold the cells' and the macros' pins and keep the kit's
+# quarter. M5 to M7 carry through wires and via landings only, and the
+# grid's straps already take 7% of M6 and M7 ahead of any adjustment. With
+# a quarter on every layer, R11's global route overflowed by 541 tracks,
+# 126 of them on M6.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 
 # ----------------------------------------------------------------------------
 # Wire values
 # ----------------------------------------------------------------------------
 
 # Per-layer R (kohm/um) and C (fF/um) for placement and global-route
-# estimates, fitted by scripts/fit_rc.tcl to the extraction of run R09
-# (9,245 signal and 865 clock nets of 50 um or more, global-route lengths
-# against extracted totals). Vias and M1 keep the kit's values.
+# estimates, fitted by least squares to the extracted R and C of every
+# net of run R10 against its routed length on each layer and its vias
+# (scripts/fit_rc.tcl and scripts/fit_rc.py, run R22). Vias and M1 keep
+# the kit's values, which the fit matched within 1.5%.
 set layer_rc {
-    M2  4.7909e-02 2.5006e-01
-    M3  3.0411e-02 1.2864e-01
-    M4  2.3720e-02 1.8454e-01
-    M5  2.2077e-02 1.6243e-01
-    M6  1.4487e-02 1.6022e-01
-    M7  1.8618e-02 1.4344e-01
+    M2  2.9716e-02 2.6060e-01
+    M3  3.1278e-02 1.5847e-01
+    M4  1.8032e-02 1.9497e-01
+    M5  1.8991e-02 1.6624e-01
+    M6  1.1879e-02 1.6194e-01
+    M7  1.2510e-02 1.4260e-01
 }
 
 # Placement estimates, from the same fit: extracted totals over routed
-# length of those signal nets and of those clock nets.
-set signal_wire_rc {2.7148e-02 1.8491e-01}
-set clock_wire_rc  {2.9336e-02 1.5173e-01}
+# length of the signal nets and of the clock nets.
+set signal_wire_rc {2.5929e-02 1.8662e-01}
+set clock_wire_rc  {2.9668e-02 1.5805e-01}
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+
+# Longest wire left unbuffered. Pipe 1 straddles the bands, so its bank
+# mux takes SRAM read data from both: R15 left one such 200 um wire from
+# the south band unbuffered, and it took 450 ps at SS. A wire of 100 um on
+# M2 or M3 costs about 30 ps by Elmore on the fitted values.
+set max_wire_length_um 100
 
 # Cells fill about a quarter of the rows left between the macros, so the
 # target local density is what keeps clusters apart, not the fill.
@@ -172,10 +182,26 @@ set cts_setup_margin_ps     15
 set cts_hold_margin_ps      8
 
 # Global route. The detailed route lost 2.9 ps of setup (+20.8 to +17.9)
-# and 4.0 ps of hold (+9.2 to +5.2) on extracted wires.
+# on extracted wires in R08. Hold lost 5.5 ps from global route to the
+# detailed route in R13 (+14.1 to +8.6), and sign-off read 6.5 ps less
+# than the flow's own extraction there (+8.6 to +2.1 at FF), so the margin
+# keeps 4 ps above both and hold is mended here, not in the ECO. In R10,
+# with 6 ps here, the ECO found 69 ends under its margin and added 3,151
+# cells.
 set route_setup_margin_ps   5
-set route_hold_margin_ps    6
+set route_hold_margin_ps    16
 
-# ECO on the extracted route. Sign-off read 1.0 ps less hold than the ECO
-# stage (+9.8 to +8.8 ps), because it extracts afresh after fill.
-set eco_hold_margin_ps      5
+# Scan enable. Sign-off read 0.467 ns of slew at SE pins where the
+# placement estimate gave under 0.32 ns (R09), so its repair after the
+# tree and after global route keeps a fifth of the limit in hand.
+set scan_enable_slew_margin_pct 20
+
+# ECO on the extracted route. R11's route read -1.8 ps of setup at SS on
+# an SRAM read-data path that global route had at +32.4 ps, so setup is
+# mended with the global route's 5 ps. Its hold read +9.8 ps at FF, and
+# the margin for sign-off's extraction is kept at global route. A hold margin
+# of 5 ps made the layout tool pad 1,231 ends that already met it (980
+# cells), so the ECO mends only ends that miss, with a margin just under
+# zero, which the tool takes as no padding.
+set eco_setup_margin_ps     5
+set eco_hold_margin_ps      -0.1
