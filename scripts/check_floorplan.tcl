@@ -50,6 +50,10 @@ set edges {
            {core_clk} {ring_clk} {core_rst_n} {ring_rst_n} {scan_en}}
 }
 
+# The ring chain's scan ports stand in the ring's pin window, apart from the
+# core chains' ports, which follow their slices west to east.
+set order_exempt {scan_in[15] scan_out[15]}
+
 # ----------------------------------------------------------------------------
 # Outline and utilisation
 # ----------------------------------------------------------------------------
@@ -200,6 +204,7 @@ foreach {edge lists} $edges {
                 if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
                     lappend layer_faults "[$bterm getName] on $layer"
                 }
+                if {[$bterm getName] in $order_exempt} continue
                 lappend sequence [list [$bterm getName] [expr {$edge in {west east} ? $y : $x}]]
             }
         }
