@@ -50,9 +50,8 @@ proc read_constraints {} {
     hook constraints
 }
 
-# Timing reads an extraction only through a SPEF, and each corner takes it
-# on its own. Read once, the fast corner timed hold 6 to 8 ps better than
-# sign-off (R13).
+# Timing reads an extraction only through a SPEF, which each corner takes
+# on its own
 proc read_parasitics {file} {
     foreach corner {slow fast} { read_spef -corner $corner $file }
 }
