@@ -24,18 +24,18 @@ from the repair's own table.
 
 .. table:: Placement at N = 4
 
-   ==============================  ==================  ==================
-   Figure                          Before setup repair After setup repair
-   ==============================  ==================  ==================
-   WNS (ps)                        -90.2               +57.3
-   TNS (ps)                        -663.9              0
-   Failing endpoints               9                   0
-   Hold WNS (ps)                                       +14.1
-   Cells                                               100,919
-   Cell area (um2)                                     16,624
-   Utilisation                                         62.4%
-   SLVT share                                          5.3%
-   ==============================  ==================  ==================
+   ==============================  ===================  ==================
+   Figure                          Before setup repair  After setup repair
+   ==============================  ===================  ==================
+   WNS (ps)                        -90.2                +57.3
+   TNS (ps)                        -663.9               0
+   Failing endpoints               9                    0
+   Hold WNS (ps)                                        +14.1
+   Cells                                                100,919
+   Cell area (um2)                                      16,624
+   Utilisation                                          62.4%
+   SLVT share                                           5.3%
+   ==============================  ===================  ==================
 
 The outline is 380.16 um by 237.60 um, with seven facing pairs a band and
 channels of 14.96 um. The 24,712 flops were swapped and stitched into 16

@@ -2,9 +2,9 @@
 .. R10_committed_settings.rst : the flow on the committed settings
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 R10 The flow on the committed settings
-=====================================
+======================================
 
 1 Cause
 =======

@@ -21,23 +21,38 @@ A run that reached sign-off gives sign-off's slack, setup at SS and hold
 at FF.
 
 The table lists every run by the stage it reached. Overflow is that of
-global routing, in tracks, and DRC counts the router's markers. A dash
-marks a figure that the stage does not give.
+global routing, in tracks, after the global-route stage's repair, and DRC
+counts the router's markers. A dash marks a figure that the stage does not
+give. From R17 on, the ECO times the layout on sign-off's extraction.
+Runs R21 to R24 measured the R10 layout and built no layout of their own.
 
 .. table:: Runs of the flow
 
-   ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========
-   Run   N     Stage reached   WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC          Area   Record
-                                                                                      (um2)
-   ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========
-   R01   --    check only      --         --        --         --        --           --     R01
-   R02   2-6   synthesis       est. met   --        --         --        --           --     R02
-   R03   4     placement       +57.3      0         +14.1      --        --           16624  R03
-   R04   2, 6  floorplan       --         --        --         --        --           --     R04
-   R05   4     global route    +34.4      0         +9.3       514       --           17402  R05
-   R06   4     detailed route  (+94.9)    0         (-71.4)    324       0            17531  R06
-   R07   3     detailed route  (+104.3)   0         (-49.0)    690       0            16448  R07
-   R08   3     full sign-off   +32.6      0         +8.8       669       0            18814  R08, R09
-   R09   3     sign-off timing +38.5      0         +8.8       700       0            18854  R09
-   R10   3     ECO            +18.8      0         +9.5       --        0            18632  R10
-   ====  ====  ==============  =========  ========  =========  ========  ===========  =====  ===========
+   ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
+   Run  N     Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area   Record
+                                                                             (um2)
+   ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
+   R01  --    check only       --        --        --         --        --   --     R01
+   R02  2-6   synthesis        est. met  --        --         --        --   --     R02
+   R03  4     placement        +57.3     0         +14.1      --        --   16624  R03
+   R04  2, 6  floorplan        --        --        --         --        --   --     R04
+   R05  4     global route     +34.4     0         +9.3       514       --   17402  R05
+   R06  4     detailed route   (+94.9)   0         (-71.4)    324       0    17531  R06
+   R07  3     detailed route   (+104.3)  0         (-49.0)    690       0    16448  R07
+   R08  3     full sign-off    +32.6     0         +8.8       669       0    18814  R08, R09
+   R09  3     sign-off timing  +38.5     0         +8.8       700       0    18854  R09
+   R10  3     ECO              +18.8     0         +9.5       --        0    18632  R10
+   R11  3     ECO              +31.1     0         +9.8       354       0    18419  R11
+   R12  3     detailed route   -63.5     -171.5    +9.8       29        0    18188  R12
+   R13  3     sign-off timing  +43.7     0         +2.1       18        0    18188  R13, R17
+   R14  3     ECO              +22.5     0         +9.5       26        0    18688  R14
+   R15  3     detailed route   -76.9     -175.8    +7.7       19        0    18541  R15
+   R16  3     stopped          --        --        --         --        --   --     R15
+   R17  3     ECO              +34.5     0         +8.1       30        0    18365  R17
+   R18  3     ECO              +45.1     0         +10.4      --        0    18527  R17
+   R19  3     ECO              +34.5     0         +8.1       30        0    18365  R19
+   R21  3     correlation      --        --        --         --        --   --     R21
+   R22  3     correlation      --        --        --         --        --   --     R22
+   R23  3     correlation      --        --        --         --        --   --     R23
+   R24  3     views            --        --        --         --        --   --     R24
+   ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
