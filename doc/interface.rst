@@ -2,9 +2,9 @@
 .. interface.rst : ports, word formats, registers and outcomes
 .. ----------------------------------------------------------------------------
 
-=====================
+======================
 Ljutomer-RXD Interface
-=====================
+======================
 
 1 Overview
 ==========
@@ -87,18 +87,18 @@ The header word carries the fields that the block needs from the transport
 headers. The message kind follows the RDMA opcode: an only packet is both the
 first and the last packet of its message.
 
-============  ======  ==============================================
-Field         Bits    Meaning
-============  ======  ==============================================
-qpn           11:0    XRC target QP number, 0 to 4,095
-srqn          21:12   XRC SRQ number, 0 to 1,023
-psn           45:22   packet sequence number
-kind          47:46   0 only, 1 first, 2 middle, 3 last
-paylen        61:48   payload length in bytes
-msglen        93:62   message length in bytes, read on only and first
-imm           125:94  immediate data, read on only and last
+============  =======  ==============================================
+Field         Bits     Meaning
+============  =======  ==============================================
+qpn           11:0     XRC target QP number, 0 to 4,095
+srqn          21:12    XRC SRQ number, 0 to 1,023
+psn           45:22    packet sequence number
+kind          47:46    0 only, 1 first, 2 middle, 3 last
+paylen        61:48    payload length in bytes
+msglen        93:62    message length in bytes, read on only and first
+imm           125:94   immediate data, read on only and last
 reserved      127:126
-============  ======  ==============================================
+============  =======  ==============================================
 
 3.2 Dispatch result
 -------------------
@@ -106,21 +106,21 @@ reserved      127:126
 A result tells the DMA write engine where the payload goes. The payload delay
 line outside the block pairs it with the payload by lane and cycle.
 
-============  ======  ==============================================
-Field         Bits    Meaning
-============  ======  ==============================================
-error         0       the message has failed, drop the payload
-kind          2:1     the header's kind
-qpn           14:3    the header's qpn
-srqn          24:15   SRQ of the message
-msg           34:25   message identifier, 0 for an only packet
-paylen        48:35   the header's paylen
-offset        80:49   byte offset of the payload in the message
-cq            92:81   completion queue, from the SRQ context
-pool          113:93  receive buffer pool, from the SRQ context
-key           145:114 key, from the target context
+============  =======  ==============================================
+Field         Bits     Meaning
+============  =======  ==============================================
+error         0        the message has failed, drop the payload
+kind          2:1      the header's kind
+qpn           14:3     the header's qpn
+srqn          24:15    SRQ of the message
+msg           34:25    message identifier, 0 for an only packet
+paylen        48:35    the header's paylen
+offset        80:49    byte offset of the payload in the message
+cq            92:81    completion queue, from the SRQ context
+pool          113:93   receive buffer pool, from the SRQ context
+key           145:114  key, from the target context
 reserved      159:146
-============  ======  ==============================================
+============  =======  ==============================================
 
 3.3 Defer
 ---------
@@ -144,19 +144,19 @@ reserved      23:16
 one. A beat with ``cpl_valid`` high always has slot 0 valid. Slot 1 is valid
 only when a second completion was waiting when the beat was loaded.
 
-============  ======  ==============================================
-Field         Bits    Meaning
-============  ======  ==============================================
-valid         0       the slot holds a completion
-error         1       the message failed
-cq            13:2    completion queue
-qpn           25:14   target QP of the message
-srqn          35:26   SRQ of the message
-bytes         67:36   message length received, in bytes
-imm           99:68   immediate data of the finishing header
-psn           123:100 PSN of the finishing header
+============  =======  ==============================================
+Field         Bits     Meaning
+============  =======  ==============================================
+valid         0        the slot holds a completion
+error         1        the message failed
+cq            13:2     completion queue
+qpn           25:14    target QP of the message
+srqn          35:26    SRQ of the message
+bytes         67:36    message length received, in bytes
+imm           99:68    immediate data of the finishing header
+psn           123:100  PSN of the finishing header
 reserved      127:124
-============  ======  ==============================================
+============  =======  ==============================================
 
 3.5 Update
 ----------

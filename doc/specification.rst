@@ -2,9 +2,9 @@
 .. specification.rst : block specification, pipeline and hazards
 .. ----------------------------------------------------------------------------
 
-=========================
+==========================
 Ljutomer-RXD Specification
-=========================
+==========================
 
 1 Design
 ========
@@ -30,15 +30,15 @@ accepted from 2 to 6 and is set to the value whose synthesised block comes
 nearest 80,000 cells. The first synthesis of the whole RTL gave the counts
 below, so the delivered block has N = 3, with 34 macros.
 
-=====  ======  =========  ======
-N      Cells   Registers  Macros
-=====  ======  =========  ======
-2      73,388  19,897     28
-3      83,719  22,546     34
-4      89,129  24,712     36
-5      101,301 27,583     44
-6      106,079 29,770     46
-=====  ======  =========  ======
+=====  =======  =========  ======
+N      Cells    Registers  Macros
+=====  =======  =========  ======
+2      73,388   19,897     28
+3      83,719   22,546     34
+4      89,129   24,712     36
+5      101,301  27,583     44
+6      106,079  29,770     46
+=====  =======  =========  ======
 
 With evenly spread QPNs and single-packet messages the only defers are lane
 collisions, which take lane 1 with probability 1/N, so the block sustains
@@ -228,7 +228,56 @@ ring_clk   shift       10 ns     scan shift of the ring chains
 Uncertainty is 27 ps for setup and 8 ps for hold. Clock gates are ICG cells
 behind ``rxd_clock_gate``, with the test enable tied to ``scan_en``.
 
-5.2 Crossings
+5.2 Clock structure
+-------------------
+
+The ``core_clk`` pin stands at the mouth of the channel between the south
+band's message-context macros, below the middle of the spine. A BUFx12 at
+the pin drives the clock 118 um up that channel to a second BUFx12 in the
+middle of the spine, which is the root of the tree. From there the tree
+builder fills the spine and the channels of both bands, with BUFx4 to BUFx12
+cells in LVT and a skew goal of 30 ps. Both trunk buffers are placed by
+the clock script, which finds the pin and the message-context macros by
+query.
+
+Every SRAM clock pin is built 40 ps ahead of the registers at SS. Paths out
+of the SRAMs are the block's tightest, while they have hold to spare, and
+paths into the SRAMs have setup to spare but need about 50 ps of hold. The
+lead moves slack from the second kind to the first and saves most of the
+hold cells that the SRAM data inputs took. Clock gates sit above their
+registers in the tree, so they arrive earlier by design.
+
+``ring_clk`` enters in the same pin window and gets its own small tree at
+the ring node, in the same channel.
+
+The table gives the arrival of each clock at its sinks on the routed layout
+of run R19, timed one corner at a time on the extraction that sign-off
+makes (``make clock-figures``). Skew is the spread from the earliest to the
+latest sink of a class. The port-register offset is the largest distance of
+a register on a port path from the mean arrival of all registers of that
+clock, which sign-off holds within 5% of the period or 30 ps.
+
+=========  ======  ===============  =====  ============  =========  =========
+Clock      Corner  Sinks            Count  Range (ps)    Mean (ps)  Skew (ps)
+=========  ======  ===============  =====  ============  =========  =========
+core_clk   SS      registers        23764  343.9-372.5   356.7      28.5
+core_clk   SS      SRAM clock pins  34     308.5-334.8   317.3      26.3
+core_clk   SS      clock gates      145    202.8-322.1   275.5      119.3
+core_clk   SS      port registers   960    345.2-370.1   353.5      24.9
+core_clk   FF      registers        23764  205.4-226.0   215.6      20.6
+core_clk   FF      SRAM clock pins  34     186.4-202.0   191.9      15.7
+core_clk   FF      port registers   960    207.1-225.2   216.1      18.1
+ring_clk   SS      registers        156    146.5-149.5   147.4      3.0
+ring_clk   SS      port registers   102    146.9-148.1   147.5      1.2
+ring_clk   FF      registers        156    81.9-84.7     83.1       2.8
+ring_clk   FF      port registers   102    81.9-83.1     82.6       1.1
+=========  ======  ===============  =====  ============  =========  =========
+
+The largest port-register offset is 13.4 ps at SS and 9.6 ps at FF for
+``core_clk``, and 0.7 ps and 1.2 ps for ``ring_clk``. The SRAM lead comes
+out as 39.4 ps at SS and 23.7 ps at FF against the register mean.
+
+5.3 Crossings
 -------------
 
 The only crossings are the ring handshake, the core's reset and sweep state
@@ -236,14 +285,14 @@ into the ring domain, and the two resets. Data crosses held stable under a
 request and acknowledge pair of two-stage synchronisers. Each crossing path
 is bounded by a maximum delay of one ``core_clk`` period.
 
-5.3 Resets
+5.4 Resets
 ----------
 
 Each reset is asynchronous at its pin, synchronised in its own domain and
 applied synchronously, because no ASAP7 scan flip-flop has an asynchronous
 reset. The behaviour of each reset alone is given in the Interface, section 9.
 
-5.4 Modes
+5.5 Modes
 ---------
 
 In ``func`` mode ``scan_en`` is low. In ``shift`` mode ``scan_en`` is high,
@@ -310,16 +359,32 @@ die edge, on M4 and M6 on the west and east edges and on M5 and M7 on the
 north and south edges. Signals route on M1 to M7. M5 to M7 pass over the
 macros, which block M1 to M4.
 
+The west, east and north pins are spread evenly along their edges. On the
+south edge the ring, clock, reset and enable pins, with the ring chain's
+scan pins, stand in one window 0.432 um apart, centred on the channel
+between the south band's message-context macros, where the ring node is
+placed. Each core scan chain is stitched up the west half of its slice of
+the core and down the east half, so its scan input and output stand under
+those halves. Spread along the whole edge, the ring pins had overflowed the
+routing tracks under the south band.
+
 7 Power grid
 ============
 
-The standard-cell rails run on M1 and M2, with straps on M5 to M9. M5 straps
-cross each macro at a 2.16 um pitch and pick up its M4 supply rails. M8 and
-M9 carry the grid at a 50 um pitch. Each rail has bumps at most 50 um apart,
-one at each crossing of its own M8 and M9 straps, and sign-off feeds each
-bump as points along the M9 strap under its 16 um pad. The static drop limit
-is 2% per rail with every 256x128 macro at 3 mW and every 256x64 macro at 2
-mW.
+The standard-cell rails run on M1 and M2, with straps on M5 to M9. The core's
+M5 straps have a 5.4 um pitch, with the VDD and VSS straps alternating 2.7 um
+apart, so that the via stacks down to the rails never cut the M4 tracks of
+one column at every row. Over the macros, M5 straps at a 2.16 um pitch pick
+up their M4 supply rails. M6 and M7 straps join M5 to the upper grid.
+
+M8 and M9 carry the grid at a 50 um pitch for each rail, VSS midway between
+VDD. Each rail has bumps at most 50 um apart, one at each crossing of its own
+M9 strap and M8 strap on a bump row, and sign-off feeds each bump as points
+along the M9 strap under its 16 um pad. A second M8 strap of each rail runs
+between its bump rows, about 4 um from the other rail's strap, so that the strips
+along the north and south edges lie within 12 um of a strap of each rail.
+These straps carry no bump. The static drop limit is 2% per rail with every
+256x128 macro at 3 mW and every 256x64 macro at 2 mW.
 
 8 Budgets and margins
 =====================
