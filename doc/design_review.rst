@@ -2,9 +2,9 @@
 .. design_review.rst : plan review findings and their cover
 .. ----------------------------------------------------------------------------
 
-=========================
+==========================
 Ljutomer-RXD Design Review
-=========================
+==========================
 
 1 Plan review
 =============
@@ -84,7 +84,64 @@ S6    medium    An update waits without limit behind          An update waits at
                 would lose the slot has no defer rule.        headers are deferred COLLIDE.
 ====  ========  ============================================  ==========================================  ==============================
 
-3 Model counterexamples
+3 Implementation review
+=======================
+
+The routed block was read after runs R08 to R10, against the sign-off
+reports, the flow's scripts and the records. Each finding below came with
+a failing figure from a report or a script, and each was settled by the
+run named beside it.
+
+====  ========  ============================================  ==========================================  ==============================
+Id    Severity  Failing case                                  Outcome                                     Run
+====  ========  ============================================  ==========================================  ==============================
+I1    high      Scan enable repaired at placement only: 45    Repaired again after the tree and after     R13 sign-off timing: no pin
+                SE pins over the 0.32 ns slew limit at SS,    global route with its case analysis         over a limit in either mode
+                worst 0.467 ns (R09).                         lifted, 20% of each limit in hand.
+I2    high      Static drop never judged. With the feeds      A second M8 strap of each rail between      R17 sign-off ``ir``
+                clipped, R10 dropped 3.20% on VDD and 2.19%   its bump rows. Feeds unchanged.
+                on VSS, at edge strips 27 to 37 um from the
+                rail's nearest M8 strap.
+I3    medium    The timing audit never ended, so sdc,         Audit given eight times its time-out. On    R10 audit: sdc, constrained,
+                constrained, exceptions and clocks were       R10 it passed all but clock-pin slew at     exceptions and port skew pass;
+                unjudged.                                     TT, 75.2 ps on 74 pins (at most 60), from   R17: 33.2 ps worst, by the
+                                                              the SRAM leaves hung after the tree.        project's own reading at TT
+I4    medium    Global route overflowed by 669 to 700         Ring pins in one window at the ring's       R11 to R14, and the route
+                tracks, routed with ``-allow_congestion``.    channel, routability-driven placement,      stage of the final run
+                                                              layer adjustments by layer role, the two
+                                                              rails' M5 straps apart.
+I5    medium    The hold ECO added 3,151 cells to a routed    SRAM clocks lead their registers by 40 ps,  R11, R17 (ECO changes no
+                layout that read -2.1 ps.                     hold is mended at global route with the     cell)
+                                                              margin that sign-off needs, and the ECO
+                                                              times on sign-off's extraction.
+I6    medium    The clock tree was the builder's own, with    Trunk from the pin up the message-context   R11; figures in the
+                the SRAM clock pins hung on the nearest leaf  channel to the spine, tree rooted there,    specification, clocking
+                after it (207 to 397 ps against a register    SRAMs kept on the tree with a lead.
+                mean of 357.5 ps on R10).
+I7    medium    Wire-delay correlation 37.9% against 90%,     Three attempts: estimates on the route's    R21, R22, R23; stays listed
+                with the estimate taken on a second global    own guides, a least-squares fit of layer
+                route of the ECO'd layout.                    and via values, and the router's layer
+                                                              moves measured and tried.
+I8    medium    The router followed guides other than those   The route stage keeps its own fresh         R12 (-63.5 ps on the saved
+                the global-route stage was timed on (45,372   global route. Routed on the saved guides,   guides), R13 (+37.6 ps)
+                of 120,843 nets differ).                      setup fell by 84 ps.
+I9    medium    The layout tool's extraction gave 7.5% more   The ECO and the views extract in OpenROAD   R13 sign-off timing, R17
+                capacitance than sign-off's, and the flow     as sign-off does, and every corner reads
+                read each SPEF once: hold +8.6 ps in the      the SPEF on its own.
+                flow, +2.1 ps at sign-off (R13).
+I10   medium    One SRAM read-data wire of pipe 1 ran 200 um  No wire longer than 100 um is left          R15, R17
+                from the south band unbuffered and took 450   unbuffered at placement.
+                ps at SS (R15).
+I11   low       Mutant survivor 8: lane 1's message-context   The ecc run now corrects words read on      Sign-off ``mutants``: 29 of
+                correction was never exercised.               both lanes in all banks. The survivor       30; survivor 8 listed
+                                                              stands: it changes the result only at
+                                                              syndrome 0x4D, which no port can make, and
+                                                              only in a field the interface leaves open.
+I12   low       The timing views cannot carry the reset       Integration notes give the reset inputs'    R24
+                inputs' bound, which ignores clock latency.   bound from the specification.
+====  ========  ============================================  ==========================================  ==============================
+
+4 Model counterexamples
 =======================
 
 The Murphi models found one fault in the specification as first written

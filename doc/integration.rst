@@ -2,18 +2,20 @@
 .. integration.rst : notes for chip integration
 .. ----------------------------------------------------------------------------
 
-=============================
+==============================
 Ljutomer-RXD Integration Notes
-=============================
+==============================
 
 1 Block
 =======
 
-``rxd`` is delivered as a hard block with its GDS, LEF, Liberty for the slow
-and fast corners, the final netlist, SPEF and the SDC of each mode. Its ports,
+``rxd`` is delivered as a hard block of 386.208 um by 243.000 um, with a
+core of 381.888 um by 238.680 um inside a 2.16 um pin margin. Its ports,
 word formats, registers and outcomes are defined in the Ljutomer-RXD
-Interface. The block has a single supply pair, ``VDD`` and ``VSS``, fed from
-M9.
+Interface. ``make views`` builds the hand-off views from the signed-off
+layout: GDS, abstract LEF, the final netlist, Liberty timing views at SS
+and FF, the SPEF of each corner and the SDC of each mode at each corner.
+None of them is kept in the repository.
 
 2 Neighbours
 ============
@@ -38,31 +40,137 @@ Clock and reset generation         south   ``core_clk``, ``ring_clk``, ``core_rs
                                            ``ring_rst_n``, ``scan_*``.
 =================================  ======  =================================================
 
-3 Timing at the boundary
+3 Pins
+======
+
+Pins stand on the die edge, 0.4 um deep, with the layers below. Positions
+run along the edge from the south-west corner, in um, and are those of the
+layout of run R19. Bits run upward with the position.
+
+=================================  =====  ====  ======  ================  ==========
+Ports                              Edge   Pins  Layers  Position (um)     Budget
+=================================  =====  ====  ======  ================  ==========
+``hdr0_valid``, ``hdr0_data``      west   129   M4, M6  1.98 to 101.63    360 ps in
+``hdr1_valid``, ``hdr1_data``      west   129   M4, M6  102.42 to 202.06  360 ps in
+``dfr0_*``, ``dfr1_*``             west   50    M4, M6  202.86 to 240.98  410 ps out
+``res0_*``, ``res1_*``             east   322   M4, M6  1.98 to 134.48    410 ps out
+``cpl_valid``, ``cpl_data``        east   257   M4, M6  134.89 to 240.59  450 ps out
+``cpl_ready``                      east   1     M6      240.98            450 ps in
+``upd_*``                          north  194   M5, M7  1.98 to 384.21    450 ps
+``ring_in_*``                      south  51    M5, M7  170.19 to 191.76  3.2 ns in
+clocks, resets, ``scan_en``        south  5     M5, M7  192.20 to 193.93  none
+``ring_out_*``                     south  51    M5, M7  194.38 to 215.95  3.2 ns out
+``scan_in[0:14]``                  south  15    M5      8.51 to 364.96    none
+``scan_out[0:14]``                 south  15    M5      21.28 to 377.68   none
+``scan_in[15]``, ``scan_out[15]``  south  2     M5, M7  169.76, 216.38    none
+=================================  =====  ====  ======  ================  ==========
+
+The ring, clock, reset and enable pins stand in one window 0.432 um apart,
+centred on the channel of the south band that holds the ring node. Each core
+chain's scan input and output stand under the west and east halves of the
+chain's slice of the core.
+
+4 Timing at the boundary
 ========================
 
 Budgets are external delays in ``func`` mode, counted from the mean clock
-arrival at the block's port registers. The table gives the delay that the
-outside may take.
+arrival at the block's port registers. The budgets assume that each input is
+driven by a BUFx2 of the RVT library and that each output drives 5 fF. A
+neighbour with a weaker driver or a larger load must take the difference out
+of its own share. In ``shift`` mode both clocks run at 10 ns with
+``scan_en`` high, and every port has a budget of 3.0 ns.
 
-================================  =========  ===========
-Ports                             Direction  Budget
-================================  =========  ===========
-``hdr*``                          in         360 ps
-``dfr*``, ``res*``                out        410 ps
-``cpl*``, ``upd*``                in, out    450 ps
-``ring_in*``, ``ring_out*``       in, out    3.2 ns
-================================  =========  ===========
+The resets are asynchronous at their pins and synchronised inside. They are
+bounded by a maximum delay of one ``core_clk`` period (909 ps) to their first
+synchroniser stage, with no clock latency counted. The Liberty views cannot
+carry that bound, so a top must constrain ``core_rst_n`` and ``ring_rst_n``
+from this figure and not from the views (run R24).
 
-The resets are asynchronous at their pins and synchronised inside. In
-``shift`` mode both clocks run at 10 ns with ``scan_en`` high, and every port
-has a budget of 3.0 ns.
+5 Clocks
+========
 
-4 Bring-up
-==========
+The table gives the insertion delay from each clock pin to the block's
+registers and the skew among them, on the routed layout of run R19 at each
+corner, from the Ljutomer-RXD Specification, section 5.2. A top balances
+its own registers that exchange data with the block against these
+insertion delays.
+
+=========  ======  ====================  ============  =========  =================
+Clock      Corner  Insertion delay (ps)  Mean (ps)     Skew (ps)  Port registers,
+                                                                  largest offset
+=========  ======  ====================  ============  =========  =================
+core_clk   SS      343.9 to 372.5        356.7         28.5       13.4 ps
+core_clk   FF      205.4 to 226.0        215.6         20.6       9.6 ps
+ring_clk   SS      146.5 to 149.5        147.4         3.0        0.7 ps
+ring_clk   FF      81.9 to 84.7          83.1          2.8        1.2 ps
+=========  ======  ====================  ============  =========  =================
+
+``core_clk`` and ``ring_clk`` are asynchronous to each other. The only
+crossings are the ring handshake, the core's reset and sweep state, and the
+two resets, each through a two-stage synchroniser (Specification, section
+5.3). No path between the clocks needs timing at the top.
+
+6 Reset sequence
+================
 
 After ``core_rst_n`` rises, the block sweeps every macro for 256 cycles and
 defers every header with reason INIT. Software should wait for
 ``STATUS.init_done`` before it writes contexts through the update port,
 because ``upd_ready`` stays low until then. All contexts start invalid, so a
-header to a context that has not been written is deferred with DOMAIN.
+header to a context that has not been written is deferred with DOMAIN. Each
+reset can be asserted alone; the behaviour of each is given in the
+Interface, section 9.
+
+7 Scan
+======
+
+The block has 16 scan chains of mux-scan flops, each on one clock, with no
+lockup latch. Chains 0 to 14 hold the ``core_clk`` registers and chain 15
+the 156 ``ring_clk`` registers. ``scan_en`` high selects shift in both
+clocks. Every chain inverts, because the kit's scan flop has only an
+inverted output. ``make scan-shift`` shifts a pattern through every chain.
+
+8 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``. The standard-cell rails
+run on M1 and M2, with straps on M5 to M9. The top reaches the block on M9,
+whose straps run north to south at a 50 um pitch for each rail, VSS midway
+between VDD, 1.6 um wide. M8 straps run east to west under them. Sign-off
+fed each rail at bumps 50 um apart, one at each crossing of the rail's own
+M9 strap with an M8 strap on a bump row, as points along the M9 strap under
+a 16 um pad. The table gives the strap centres of the bumps that sign-off
+assumed, in um from the die's south-west corner.
+
+======  ===================================  ====================================
+Rail    M9 strap x                           Bump rows y
+======  ===================================  ====================================
+VDD     38.86 + 50 k, k = 0 to 6             38.86 + 50 k, k = 0 to 4
+VSS     13.86 + 50 k, k = 0 to 7             13.86 + 50 k, k = 0 to 4
+======  ===================================  ====================================
+
+The power and drop figures of the sign-off run stand in the README with the
+run that made them. The SRAMs count at 3 mW for each 256x128 and 2 mW for
+each 256x64, as the specification's drop limit states.
+
+9 Keep-outs
+===========
+
+The 34 SRAMs lie inside the core in two bands along the north and south
+edges, with a 1 um halo and M1 to M4 blocked over them. Signals route on M1
+to M7; M8 and M9 carry the grid only. A top must leave the block's area free
+of its own wires on M1 to M9 except to reach its pins and the M9 straps.
+
+10 Known limits of the views
+============================
+
+- The SRAMs have typical-only Liberty, derated by 10% at the slow and fast
+  corners. Timing through them is an estimate.
+- The Liberty views include the 5% derates in their checks but give their
+  clock-to-output arcs nominal. A top must derate the block instance by 5%
+  on cell delays and must not derate its checks (run R24).
+- The reset inputs' bound is not in the views (section 4).
+- The views compare with sign-off within 1.6 ps at every other port, at SS
+  and FF (run R24). The shift mode and the typical corner were not compared.
+- Every figure that rests on the SRAMs' views, including power and drop, is
+  an estimate. Items still open in the sign-off stand in the README.
