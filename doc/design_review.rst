@@ -98,14 +98,14 @@ Id    Severity  Failing case                                  Outcome           
 I1    high      Scan enable repaired at placement only: 45    Repaired again after the tree and after     R13 sign-off timing: no pin
                 SE pins over the 0.32 ns slew limit at SS,    global route with its case analysis         over a limit in either mode
                 worst 0.467 ns (R09).                         lifted, 20% of each limit in hand.
-I2    high      Static drop never judged. With the feeds      A second M8 strap of each rail between      R17 sign-off ``ir``
-                clipped, R10 dropped 3.20% on VDD and 2.19%   its bump rows. Feeds unchanged.
-                on VSS, at edge strips 27 to 37 um from the
-                rail's nearest M8 strap.
+I2    high      Static drop never judged. With the feeds      A second M8 strap of each rail between      R19 sign-off ``ir``: VSS
+                clipped, R10 dropped 3.20% on VDD and 2.19%   its bump rows. Feeds unchanged. VDD still   1.69%, VDD 2.40% (listed)
+                on VSS, at edge strips 27 to 37 um from the   drops 2.40% over the stacked SRAM pairs
+                rail's nearest M8 strap.                      of the south band.
 I3    medium    The timing audit never ended, so sdc,         Audit given eight times its time-out. On    R10 audit: sdc, constrained,
                 constrained, exceptions and clocks were       R10 it passed all but clock-pin slew at     exceptions and port skew pass;
-                unjudged.                                     TT, 75.2 ps on 74 pins (at most 60), from   R17: 33.2 ps worst, by the
-                                                              the SRAM leaves hung after the tree.        project's own reading at TT
+                unjudged.                                     TT, 75.2 ps on 74 pins (at most 60), from   R17: 33.2 ps worst at TT on
+                                                              the SRAM leaves hung after the tree.        sign-off's extraction
 I4    medium    Global route overflowed by 669 to 700         Ring pins in one window at the ring's       R11 to R14, and the route
                 tracks, routed with ``-allow_congestion``.    channel, routability-driven placement,      stage of the final run
                                                               layer adjustments by layer role, the two
@@ -125,10 +125,9 @@ I7    medium    Wire-delay correlation 37.9% against 90%,     Three attempts: es
 I8    medium    The router followed guides other than those   The route stage keeps its own fresh         R12 (-63.5 ps on the saved
                 the global-route stage was timed on (45,372   global route. Routed on the saved guides,   guides), R13 (+37.6 ps)
                 of 120,843 nets differ).                      setup fell by 84 ps.
-I9    medium    The layout tool's extraction gave 7.5% more   The ECO and the views extract in OpenROAD   R13 sign-off timing, R17
-                capacitance than sign-off's, and the flow     as sign-off does, and every corner reads
-                read each SPEF once: hold +8.6 ps in the      the SPEF on its own.
-                flow, +2.1 ps at sign-off (R13).
+I9    medium    The layout tool's extraction gave 7.5% more   The ECO and the views extract in OpenROAD   R19 sign-off timing: hold
+                capacitance than sign-off's: hold +8.6 ps in  as sign-off does, and hold is mended to     +8.1 ps, equal to the ECO's
+                the flow, +2.1 ps at sign-off (R13).          16 ps at global route.                      own figure
 I10   medium    One SRAM read-data wire of pipe 1 ran 200 um  No wire longer than 100 um is left          R15, R17
                 from the south band unbuffered and took 450   unbuffered at placement.
                 ps at SS (R15).

@@ -31,3 +31,29 @@ R17's.
 R19 is the layout on the committed settings. Its stage figures are R17's.
 The clock figures (``make clock-figures`` on the SPEF of sign-off's
 extraction) stand in the specification, section 5.2.
+
+Sign-off timing (``signoff run signoff/rxd.toml --only slack,electrical``)
+passed all 36 slack items and all 13 electrical items, with setup +36.4 ps
+at SS and hold +8.1 ps at FF, within 2 ps of the ECO stage's own figures
+on sign-off's extraction. No scan-enable pin is over a slew limit.
+
+The drop check (``--only power,ir``) is the first on the grid of R15. The
+table compares it with R10.
+
+.. table:: Static drop, R10 and R19
+
+   ======  ===============  ===============  =============================
+   Rail    R10              R19              Worst point on R19
+   ======  ===============  ===============  =============================
+   VDD     3.20%, 22.4 mV   2.40%, 16.8 mV   SRAM g_srq[0] of pipe 2, south
+                                             band (60.7, 23.3 um)
+   VSS     2.19%, 15.3 mV   1.69%, 11.8 mV   clock leaf (236.7, 199.3 um)
+   ======  ===============  ===============  =============================
+
+Power on the workload was 215.2 mW at TT. VSS now passes. On VDD the drop
+by 50 um square reads 11 to 17 mV in the south band, highest over the
+stacked 256x64 pairs at x 20 to 70 um and 265 to 315 um, and 7 to 13 mV in
+the north band. The worst drop now lies inside the macro band, where the
+SRAMs draw through the M5 straps over them, and a second grid change
+(wider or denser M5 over the stacked pairs) was not made in this session.
+The row stays in the pending list.
