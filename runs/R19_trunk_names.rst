@@ -32,6 +32,25 @@ R19 is the layout on the committed settings. Its stage figures are R17's.
 The clock figures (``make clock-figures`` on the SPEF of sign-off's
 extraction) stand in the specification, section 5.2.
 
+The global route still overflows. The table gives it by layer, in tracks,
+after the global-route stage's repair and in the route stage's own global
+route, which the detailed router follows. The router left no marker.
+
+.. table:: Global-route overflow of R19 by layer (tracks)
+
+   ======================  ====  ====  ====  ====  ====  ====  =====
+   Global route            M2    M3    M4    M5    M6    M7    Total
+   ======================  ====  ====  ====  ====  ====  ====  =====
+   Stage, after repair     6     4     18    1     0     1     30
+   Route stage             4     0     5     0     1     0     10
+   ======================  ====  ====  ====  ====  ====  ====  =====
+
+The tightest gcells lie at the foot of the south band (x 101 to 128 um,
+y 9 to 11 um), under the macros, where the scan pins of chains 3 and 4
+stand, and the rest at single gcell edges in the middle of the spine. The
+global-route stage's 7,932 hold cells raised its overflow from 6 tracks to
+30. Zero overflow was not reached.
+
 Sign-off timing (``signoff run signoff/rxd.toml --only slack,electrical``)
 passed all 36 slack items and all 13 electrical items, with setup +36.4 ps
 at SS and hold +8.1 ps at FF, within 2 ps of the ECO stage's own figures
