@@ -51,6 +51,7 @@ Runs R21 to R24 measured the R10 layout and built no layout of their own.
    R17  3     ECO              +34.5     0         +8.1       30        0    18365  R17
    R18  3     ECO              +45.1     0         +10.4      --        0    18527  R17
    R19  3     ECO              +34.5     0         +8.1       30        0    18365  R19
+   R20  3     full sign-off    +36.4     0         +8.1       30        0    18365  R20
    R21  3     correlation      --        --        --         --        --   --     R21
    R22  3     correlation      --        --        --         --        --   --     R22
    R23  3     correlation      --        --        --         --        --   --     R23

@@ -12,79 +12,89 @@ edge. The block holds 34 SRAM macros, every word protected by SEC-DED.
 
 ![Routed rxd block](doc/rxd_layout.png)
 
-The picture shows the routed block at N = 3, with the cell density in colour:
-the macro bands north and south, their pin edges facing the channels, and
-the logic in the spine between them. It is written by `make final`.
+The picture shows the routed block of run R20, with the cell density in
+colour: the macro bands north and south, their pin edges facing the
+channels, and the logic in the spine between them. It is written by
+`make final`.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
 Each figure names the run that made it: a testbench run, a flow run recorded
-in `runs/`, or the whole sign-off run on the layout of R08. Timing and power
-figures rest on the SRAMs' typical-only Liberty and are estimates.
+in `runs/`, or the whole sign-off run R20, made by `make signoff` on a clean
+checkout of commit `da8451a`. Timing and power figures rest on the SRAMs'
+typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header to result latency | 12 cycles | 12 cycles | bench `test=workload` |
-| Accepted headers per 1,000 cycles, N = 3 | at least 0.99 x (2000 - 1000/N) = 1,650 | 1,667 | bench `test=workload` |
-| Synthesized cells | about 80,000, N nearest | 83,719 at N = 3 (N = 2: 73,388, N = 4: 89,129) | R02 |
-| Placed setup WNS, slow corner | no worse than -45 ps | +44.5 ps (R09: +40.3 ps) | R08 |
-| Setup WNS, all modes and corners, extracted | >= 0 | +32.6 ps (func, SS); R09 +38.5 ps | sign-off, R08 and R09 |
-| Hold WNS, all modes and corners, extracted | >= 0 | +8.8 ps (func, FF) | sign-off, R08 |
-| Utilization | 63% | 62.1% placed, 64.2% after hold repair | R08 |
-| Outline | 1.6:1, west and east short | 381.9 x 238.7 um core | R08 |
-| SLVT share of cells | at most 25% | 4.3% | R08, `make slvt` |
-| Signal layers | M1 to M7 | M1 to M7 | sign-off `routing` |
-| DRC, LVS | clean | clean | sign-off, R08 |
-| Slew at scan-enable pins | at most 0.32 ns | 0.47 ns at 45 pins (open) | sign-off timing, R09 |
-| Static IR drop per rail | 2% | not judged (open) | sign-off, R08 |
-| Estimated wire delay within 15% of extracted, nets over 50 um | 90% of nets | 37.9% (open) | `make correlation`, R09 |
-| Post-global-route WNS against sign-off | within 25 ps | 10.1 ps apart | `make correlation`, R09 |
-| Endpoints met after the tree and failing at sign-off | none | none | `make check-margins`, R08 and R09 |
-| Four-state run after reset, scan shift through 16 chains | pass | pass | `make checks`, R08 netlist |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | 99.8%, 99.0% | `signoff --only coverage` |
-| Routed netlist against RTL | equal | equal | `make equiv`, R08 |
+| Header to result latency | 12 cycles | 12 cycles | R20 `bench` (`test=workload`) |
+| Accepted headers per 1,000 cycles, N = 3 | at least 0.99 x (2000 - 1000/N) = 1,650 | 1,667 | R20 `bench` (`test=workload`) |
+| Synthesized cells | about 80,000, N nearest | 90,496 at N = 3 with clock gates and kept registers; first synthesis 83,719 (N = 2: 73,388, N = 4: 89,129) | R20 `size`, R02 |
+| Setup WNS, all modes and corners, extracted | >= 0 | +36.4 ps (func, SS, SRAM read data of pipe 1) | R20 `slack` |
+| Hold WNS, all modes and corners, extracted | >= 0 | +8.1 ps (func, FF) | R20 `slack` |
+| Die area | at most 93,850 um2 | 93,849 um2 (386.208 x 243.0 um) | R20 `goals` |
+| Core aspect, west and east short | 1.59 to 1.61 | 1.600 (381.888 x 238.680 um) | R20 `goals` |
+| Utilization | 63% | 62.1% placed, 63.7% routed | R19 flow figures |
+| SLVT share of cells | at most 25% | 4.1% (4,750 of 116,815 cells) | R20 `make slvt` |
+| Signal layers | M1 to M7 | M1 to M7 | R20 `routing` |
+| DRC, LVS | clean | clean | R20 `drc`, `lvs` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, scan enable included | R20 `electrical` |
+| Clock-pin slew at TT, port registers near the mean arrival | 60 ps, 5% of the period or 30 ps | 33.2 ps at TT; port registers within 13.4 ps of the mean at SS (at most 45.5 ps) | R20 `clocks` |
+| Constraints audit | no easier than the specification, nothing unconstrained, every exception reasoned | pass: 14 exceptions, each with its reason, over 103,660 timed endpoints | R20 `sdc`, `constrained`, `exceptions` |
+| Static IR drop per rail | 2% | VDD 2.40% (open), VSS 1.69% | R20 `ir` |
+| Power on the workload, TT | recorded | 215.2 mW, with the SRAMs by their Liberty and the specification's figures | R20 `power` |
+| Global-route overflow before detailed routing | zero | 30 tracks after the global-route stage's repair, 10 in the route stage's global route (open) | R19 |
+| Routed ECO | a small scripted patch | no cell changed | R19 |
+| Estimated wire delay within 15% of extracted, nets over 50 um | 90% of nets | 48.5% of 8,872 nets (open), after three attempts | R20 `make correlation`, R21 to R23 |
+| Post-global-route WNS against sign-off | within 25 ps | 15.1 ps apart (global route +21.3 ps, sign-off +36.4 ps) | R20 `make correlation` |
+| Endpoints met after the tree and failing at sign-off | none | none, in all six tables | R20 `make check-margins` |
+| Four-state run after reset, scan shift through 16 chains | pass | pass (2,309 core and 260 ring cycles; 16 chains, 23,920 flops) | R20 `make checks` |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | R20 `mutants` |
+| Line and branch coverage | 90% | 99.8%, 99.0% | R20 `coverage` |
+| Routed netlist against RTL | equal | equal | R20 `equiv`, `rtl` |
 | Protocol models | no error | no error, 0.37 M and 13.3 M states | `make model` |
-
-Figures come from the runs named, made on the RTL of commit `dfff731` and
-the flow of commit `7533dfa`; the bench, mutant and coverage figures from the
-testbench of commit `8dd2dcb`.
 
 ## Status
 
-Closed: the specification and interface, the Murphi models of the message
-protocol and the pipeline, the whole RTL at full size, the self-checking
-testbench with its cycle-level reference model, the constraints of both
-modes, and the flow from synthesis through detailed routing, hold ECO and
-GDS at 0.909 ns with scan and clock gates. The RTL is frozen at commit
-`dfff731`: N = 3, core 381.9 um by 238.7 um (91,149 um2), die
-386.2 um by 243.0 um with the 2.16 um pin margin. Any later RTL change needs
-a reason from a report, a review or a failing test.
+R20 is the whole sign-off run of `make signoff` on a clean checkout of
+commit `da8451a`, run alone on the machine: SIGNOFF OPEN, with 27 checks
+passed and one open, the static drop on VDD. Its record is
+`runs/R20_signoff.rst` and its figures are in `runs/signoff.csv`. The block
+is not signed off.
 
-Open, each with its row in `signoff/pending`:
+Closed: the specification, interface and Murphi models; the RTL at full
+size, frozen at commit `dfff731` with N = 3; the testbench with its
+reference model; the constraints of both modes; and the flow from synthesis
+through detailed routing, ECO and GDS at 0.909 ns with scan and clock gates.
+The clock is a designed trunk from the pin up the message-context channel to
+the spine, with every SRAM clock pin built 40 ps ahead of the registers; its
+insertion delay and skew at SS and FF stand in the specification, section
+5.2. The scan enable, the timing audit, hold and setup at every corner, DRC
+and LVS pass in R20. Hold is mended at global route, and the routed ECO,
+timed on sign-off's own extraction, changes no cell.
 
-- Scan-enable slew: 45 pins over 0.32 ns, worst 0.47 ns (R09). The enable
-  is buffered at placement only.
-- Static IR drop: not judged on R08, whose feed points overhung the M9
-  strap ends. The feeds are now clipped to the straps (R09), not yet run.
-- Timing audit (sdc, constrained, exceptions, clocks): the whole run's audit
-  of the routed layout did not end within its time limit. The early run on
-  the placed design passes sdc, constrained and exceptions. Skew at the port
-  registers is unmeasured.
-- Wire-delay correlation: 37.9% of nets over 50 um within 15% against 90%
-  required (R09). The spread of estimate against extraction, not its mean,
-  misses, so no set of per-layer values meets it.
-- The record of sign-off figures (`runs/signoff.csv`) waits for a passing
-  run.
-- The clock tree is the tree builder's own from the south pin, with the SRAM clock
-  pins hung on it afterwards. No trunk along the spine is drawn yet.
+Open:
 
-The flow settings were refitted after R09. R10 rebuilt the layout with
-them, as CI does, and closed at +18.8 ps setup and +9.5 ps hold after its
-ECO by the flow's own timing. No sign-off run was made on R10.
+- Static drop on VDD is 2.40% against 2% (R20), inside the south macro band
+  over the stacked 256x64 pairs, where the SRAMs draw through the M5 straps
+  over them. A second M8 strap of each rail took VDD from 3.20% and VSS from
+  2.19% to 1.69% (R10 to R19). The next change is wider or denser M5 over
+  those pairs. It stands in `signoff/pending`.
+- Estimated wire delay within 15% of extracted reaches 48.5% of 8,872 nets of the nets
+  over 50 um against 90%. Three attempts (R21 to R23) reached 45.4% at best:
+  the router moves 31% of those nets' wire to another layer of the same
+  direction, and per-layer C cannot follow the extracted coupling. It stands
+  in `signoff/pending` as the project's own row.
+- Global routing still overflows by 30 tracks after the global-route stage's
+  hold repair and by 10 in the route stage's own global route (R19), at the
+  foot of the south band under the scan pins of chains 3 and 4 and at single
+  edges in the spine. The router leaves no marker, but the flow's rule of
+  zero overflow before detailed routing is not met.
+- A `--release` run has not been made. Release 1.0 is not marked.
+- Mutant survivor 8 stays: it changes the result only at a syndrome that no
+  port can produce, in a field that the interface leaves open. The `ecc` run
+  was extended to correct words on both lanes.
 
-The block is not signed off: no whole `signoff` run has passed yet.
 
 ## Use
 
@@ -99,10 +109,10 @@ Debian package `rumur` (for `make model` only) are needed as well.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through detailed routing with early sign-off, the floorplan check and the equivalence proof, then the project's own checks |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, stage by stage, under `build/flow/`; `final` writes DEF, netlist, SPEF, SDC, GDS and the picture |
-| `make views` | the abstract LEF and the Liberty view of each corner |
+| `make views`, `compare-views` | the hand-off views (GDS, LEF, netlist, and at SS and FF the Liberty view, SPEF and each mode's SDC), and their port timing against a sign-off run |
 | `make checks` | four-state run after reset, scan shift, SLVT count, each with its bad case |
-| `make equiv`, `correlation`, `check-margins`, `check-floorplan` | the equivalence proof and the flow's own checks |
-| `make signoff` | every stage from scratch, the whole `signoff` run, then the project's checks |
+| `make equiv`, `correlation`, `check-margins`, `check-floorplan`, `clock-figures` | the equivalence proof and the flow's own checks and figures |
+| `make signoff` | every stage from scratch, the whole `signoff` run (`SIGNOFF_FLAGS=--record` or `--release` as needed), then the project's checks, the clock figures and the views |
 
 Every stage reruns only when the content of its inputs changes, and runs on
 8 threads, so a rerun repeats exactly.
@@ -111,12 +121,12 @@ Every stage reruns only when the content of its inputs changes, and runs on
 
 | Path | Holds |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, flow notes |
 | `rtl/` | the RTL, one module per file, and the macros' own models |
 | `tb/` | the testbench and the reference model |
 | `formal/` | the Murphi models |
 | `constraints/` | the SDC of each mode |
-| `flow/` | the flow library (`lib/`) and this block's setup, floorplan, power grid, clock and ECO files (`rxd/`) |
+| `flow/` | the flow library (`lib/`) and this block's setup, floorplan (with its power grid), clock and ECO files (`rxd/`) |
 | `tools/` | the tool layer: make include, synthesis script, hooks, versions |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
