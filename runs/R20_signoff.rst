@@ -74,8 +74,16 @@ over the stacked 256x64 pairs of the south band (R19).
 Each bad case failed as it must. The wire-delay share rose from 38.0% on
 R10 to 48.5% with the layer values of R22, and stays under 90%.
 
+The views were built and compared with this run's timing (R24, section 5):
+within 3.1 ps at every port but the two reset inputs.
+
+``make signoff`` took 131 minutes of wall time and ended with exit status
+1, from the wire-delay item of the correlation check, which the pending
+list names.
+
 6 Not run
 =========
 
-No ``--release`` run was made. The record check had nothing to compare,
-since this run wrote the first record.
+No ``--release`` run was made, since a second whole run would not have
+ended within the session. The record check had nothing to compare, since
+this run wrote the first record.

@@ -173,3 +173,25 @@ both, as the views' session timed them.
 The budgets of the ring ports at SS therefore count from 1.1 ps later in
 the written constraints than at sign-off. The SRAMs have a typical view
 only, so every path through them is an estimate.
+
+5 On the R20 layout
+===================
+
+``make signoff`` of R20 built the views of its own layout and compared
+them with its whole sign-off run. The table gives the worst difference of
+each kind, view less sign-off, in ps, over 412 inputs for setup, 410 for
+hold and 645 outputs.
+
+.. table:: Views of R20 against sign-off
+
+   ======  =============  ==============  ============  ============  ============
+   Corner  Input setup    Input setup,    Input hold    Output setup  Output hold
+                          resets aside
+   ======  =============  ==============  ============  ============  ============
+   SS      +328.6         within 2.8      +2.8          -0.9          -0.6
+   FF      +202.6         within 3.1      +3.1          -0.5          -0.3
+   ======  =============  ==============  ============  ============  ============
+
+Only ``core_rst_n`` and ``ring_rst_n`` differ by more than 5 ps, for the
+cause in section 4: their bound ignores clock latency, which the view
+cannot say. The integration notes give that bound.
