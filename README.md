@@ -80,11 +80,14 @@ Open:
   over them. A second M8 strap of each rail took VDD from 3.20% and VSS from
   2.19% to 1.69% (R10 to R19). The next change is wider or denser M5 over
   those pairs. It stands in `signoff/pending`.
-- Estimated wire delay within 15% of extracted reaches 48.5% of 8,872 nets of the nets
-  over 50 um against 90%. Three attempts (R21 to R23) reached 45.4% at best:
-  the router moves 31% of those nets' wire to another layer of the same
-  direction, and per-layer C cannot follow the extracted coupling. It stands
-  in `signoff/pending` as the project's own row.
+- Estimated wire delay within 15% of extracted reaches 48.5% of the 8,872
+  routed nets over 50 um (R20), against 90%. Three attempts on R10 (R21 to
+  R23) found the cause: the router moves 31% of those nets' wire to another
+  layer of the same direction, and per-layer C cannot follow the extracted
+  coupling. It stands in `signoff/pending` as the project's own row.
+- The hand-off views agree with sign-off within 3.1 ps at every port but the
+  two reset inputs, whose bound the views cannot carry (R24); the
+  integration notes give it.
 - Global routing still overflows by 30 tracks after the global-route stage's
   hold repair and by 10 in the route stage's own global route (R19), at the
   foot of the south band under the scan pins of chains 3 and 4 and at single
@@ -94,7 +97,6 @@ Open:
 - Mutant survivor 8 stays: it changes the result only at a syndrome that no
   port can produce, in a field that the interface leaves open. The `ecc` run
   was extended to correct words on both lanes.
-
 
 ## Use
 
