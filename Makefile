@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: ci-flow synth floorplan place cts grt route eco final views equiv correlation check-margins \
-        early check-floorplan image clean FORCE
+        early check-feeds check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
 RTL_FILES ?= $(filter-out %/fakeram_256x128.v %/fakeram_256x64.v, \
@@ -246,6 +246,12 @@ ci-flow:
 	if awk '/_ps / && $$2 < 0 { print "negative " $$1 " " $$2; found = 1 } END { exit !found }' $(BUILD)/eco/reports/figures.txt \
 	    && ! grep -qs "^$(BLOCK):slack" signoff/pending; then echo "FAIL negative slack not in signoff/pending"; status=1; fi; \
 	$(MAKE) early || status=1; \
+	$(MAKE) check-feeds || status=1; \
+	if $(MAKE) check-feeds FEEDS_CONFIG=tests/cases/feeds_bad.toml > /dev/null 2>&1; then \
+	    echo "FAIL the feeds check passed tests/cases/feeds_bad.toml"; status=1; \
+	else \
+	    echo "PASS the feeds check failed tests/cases/feeds_bad.toml"; \
+	fi; \
 	$(MAKE) check-floorplan || status=1; \
 	if $(MAKE) check-floorplan CHECK_DEF=tests/cases/floorplan_bad.def > /dev/null 2>&1; then \
 	    echo "FAIL the floorplan check passed tests/cases/floorplan_bad.def"; status=1; \
@@ -286,6 +292,12 @@ early: $(BUILD)/place/place.def
 CHECK_DEF ?= $(BUILD)/place/place.def
 check-floorplan: $(CHECK_DEF)
 	DEF=$< openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -E "^(PASS|FAIL)|passed"
+
+# The feed points of the sign-off configuration against those that the
+# floorplan's grid puts under the bumps
+FEEDS_CONFIG ?= signoff/$(BLOCK).toml
+check-feeds: $(BUILD)/floorplan/floorplan.def
+	python3 scripts/check_feeds.py $(BUILD)/floorplan/bump_feeds.toml $(FEEDS_CONFIG)
 
 # A picture of any stage's DEF, which is not rebuilt for it
 IMAGE_DEF ?= $(BUILD)/place/place.def

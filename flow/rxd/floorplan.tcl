@@ -339,11 +339,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps of each rail sit 50 um apart in x and y, VSS midway between VDD.
 # The M9 straps run under the bump columns and the M8 straps under the
-# bump rows, so each bump lands on a crossing of its own rail.
+# bump rows, so each bump lands on a crossing of its own rail. pdngen
+# measures a strap's offset from the core edge to its centre.
 set bump_pitch   50.0
-set bump_offset  12.5
+set bump_offset  11.7
 set bump_pad     16.0
-set grid_width   1.6
+set grid_width   2.0
 
 # Core grid
 
@@ -356,20 +357,31 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # where R12's global route overflowed in the spine.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 1.2
+# M7 pairs at the M6 pitch. At twice that pitch, R20's layout dropped
+# 16.8 mV on VDD, and halving it took 2.5 mV off that drop; M7 carried
+# 15% of the global route's demand there.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 1.2
+# M8 and M9 carry no signal, so their straps take the widest metal that
+# the kit allows on them.
 add_pdn_stripe -grid core -layer M8 -width $grid_width -spacing [expr {$bump_pitch / 2 - $grid_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_offset - $grid_width / 2}]
+    -pitch $bump_pitch -offset $bump_offset
 add_pdn_stripe -grid core -layer M9 -width $grid_width -spacing [expr {$bump_pitch / 2 - $grid_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_offset - $grid_width / 2}]
+    -pitch $bump_pitch -offset $bump_offset
 
-# A second M8 strap of each rail between its bump rows. With bump rows
-# alone, the south edge lay 37 um from the nearest VDD strap and the north
-# edge 27 um from the nearest VSS strap, and R10 dropped 3.2% on VDD and
-# 2.2% on VSS there. These straps carry no bump.
-set extra_m8 {VDD 8.5 VSS 32.8}
-foreach {net centre} $extra_m8 {
-    add_pdn_stripe -grid core -layer M8 -nets $net -width $grid_width -pitch $bump_pitch \
-        -offset [expr {$centre - $grid_width / 2}]
+# Two more M8 and M9 straps of each rail, one either side of its bump
+# strap, as close to a third of the pitch as keeps them clear of the other
+# rail's pads by half a micron. With one M8 strap a rail between bump rows
+# and none between bump columns, R20 dropped 2.40% on VDD in the middle of
+# each square of VDD straps (x 60.7, y 23.3 um).
+set pad_clearance 0.5
+set extra_step [expr {$bump_pitch / 2 - $bump_pad / 2 - $grid_width / 2 - $pad_clearance}]
+foreach {net bump_strap} [list VSS $bump_offset VDD [expr {$bump_offset + $bump_pitch / 2}]] {
+    foreach side {-1 1} {
+        set centre [expr {fmod($bump_strap + $side * $extra_step + $bump_pitch, $bump_pitch)}]
+        foreach layer {M8 M9} {
+            add_pdn_stripe -grid core -layer $layer -nets $net -width $grid_width -pitch $bump_pitch -offset $centre
+        }
+    }
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -423,6 +435,14 @@ proc strap_reach {net} {
     list $low $high
 }
 
+# Whether a strap centre lies on a bump row or column, which stand at the
+# bump offset plus whole half pitches; the rails' other straps lie between.
+proc on_bump_line {centre core_edge} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set line [expr {(double($centre - $core_edge) / $dbu - $::bump_offset) / ($::bump_pitch / 2)}]
+    expr {abs($line - round($line)) * $::bump_pitch / 2 < $::grid_width / 2}
+}
+
 # A pad at the end of a strap overhangs it, so its points beyond the
 # strap's reach are left out.
 proc write_bump_feeds {file} {
@@ -433,10 +453,11 @@ proc write_bump_feeds {file} {
         set points {}
         lassign [strap_reach $net] low high
         set core_y [[[ord::get_db_block] getCoreArea] yMin]
+        set core_x [[[ord::get_db_block] getCoreArea] xMin]
         foreach x [strap_centres $net M9 1] {
+            if {![on_bump_line $x $core_x]} continue
             foreach y [strap_centres $net M8 0] {
-                set row [expr {(double($y - $core_y) / $dbu - $::bump_offset) / ($::bump_pitch / 2)}]
-                if {abs($row - round($row)) * $::bump_pitch / 2 > $::grid_width} continue
+                if {![on_bump_line $y $core_y]} continue
                 for {set step -2} {$step <= 2} {incr step} {
                     set point [expr {$y + $step * $::bump_pad / 4 * $dbu}]
                     if {$point < $low || $point > $high} continue
