@@ -160,8 +160,11 @@ set clock_wire_rc  {2.9668e-02 1.5805e-01}
 set max_wire_length_um 100
 
 # Cells fill about a quarter of the rows left between the macros, so the
-# target local density is what keeps clusters apart, not the fill.
-set place_density 0.60
+# target local density is what keeps clusters apart, not the fill. At 0.60
+# the global route of R25 overflowed by 17 tracks after its repair, at
+# single gcell edges in the middle of the spine; at 0.50, by 4 (R27), for
+# 14 ps of setup slack on the ECO stage's extraction.
+set place_density 0.50
 
 # ----------------------------------------------------------------------------
 # Margins by stage
