@@ -11,6 +11,10 @@ export BLOCK PIPES THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM := offscreen
 
+# Macro masters, from the block's setup
+MACRO_NAMES := $(shell echo 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/$(BLOCK)/setup.tcl; puts $$macro_names' | tclsh)
+MACRO_REGEX := ^($(subst $(eval) ,|,$(strip $(MACRO_NAMES))))$$
+
 include tools/flow.mk
 
 SHELL := /bin/bash
@@ -20,7 +24,7 @@ SHELL := /bin/bash
         early check-feeds check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
-RTL_FILES ?= $(filter-out %/fakeram_256x128.v %/fakeram_256x64.v, \
+RTL_FILES ?= $(filter-out $(foreach name,$(MACRO_NAMES),%/$(name).v), \
     $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 CONSTRAINTS      := constraints/func.sdc constraints/shift.sdc
@@ -141,12 +145,12 @@ KIT_DIR   := $(FLOW_HOME)/platforms/asap7
 CELL_GDS  := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+             $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/lef/$(name).lef)
 
 $(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	    --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(abspath $(@D))
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$< \
+	GDS_ALLOW_EMPTY='$(MACRO_REGEX)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$< \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }

@@ -12,7 +12,8 @@ include tools/checks.mk
 CHECKS       ?= build/checks
 CHECK_TIME_S ?= 900
 KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-MACRO_MODELS := rtl/fakeram_256x128.v rtl/fakeram_256x64.v
+MACRO_NAMES  ?= $(shell echo 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/$(BLOCK)/setup.tcl; puts $$macro_names' | tclsh)
+MACRO_MODELS := $(foreach name,$(MACRO_NAMES),rtl/$(name).v)
 DESIGN_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # The newest routed layout, so that a final netlist left from an older
