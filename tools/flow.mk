@@ -24,7 +24,7 @@ export HOOKS  := tools/hooks
 # folder, so it runs in the build's real folder with its inputs one below.
 # Scan outputs are left out of both sides, since the RTL ties them low.
 EQUIV_LIBS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/$(BLOCK)/setup.tcl; puts [concat [kit_libs SS $$layout_vts] $$macro_libs]')
-EQUIV_BOXES := fakeram_256x128 fakeram_256x64
+EQUIV_BOXES = $(MACRO_NAMES)
 
 # prove_equal(FOLDER, NETLIST, RTL_FILES, STAGES)
 define prove_equal
