@@ -99,17 +99,22 @@ I1    high      Scan enable repaired at placement only: 45    Repaired again aft
                 SE pins over the 0.32 ns slew limit at SS,    global route with its case analysis         over a limit in either mode
                 worst 0.467 ns (R09).                         lifted, 20% of each limit in hand.
 I2    high      Static drop never judged. With the feeds      A second M8 strap of each rail between      R19 sign-off ``ir``: VSS
-                clipped, R10 dropped 3.20% on VDD and 2.19%   its bump rows. Feeds unchanged. VDD still   1.69%, VDD 2.40% (listed)
-                on VSS, at edge strips 27 to 37 um from the   drops 2.40% over the stacked SRAM pairs
-                rail's nearest M8 strap.                      of the south band.
+                clipped, R10 dropped 3.20% on VDD and 2.19%   its bump rows (R15): VDD 2.40%, VSS         1.69%, VDD 2.40%; R25
+                on VSS, at edge strips 27 to 37 um from the   1.69%. Then three 2 um M8 and M9 straps a   sign-off ``ir``: VDD 1.46%,
+                rail's nearest M8 strap.                      rail in each bump pitch and M7 pairs at     VSS 1.19%
+                                                              5.4 um (R25). Feeds unchanged.
 I3    medium    The timing audit never ended, so sdc,         Audit given eight times its time-out. On    R10 audit: sdc, constrained,
                 constrained, exceptions and clocks were       R10 it passed all but clock-pin slew at     exceptions and port skew pass;
                 unjudged.                                     TT, 75.2 ps on 74 pins (at most 60), from   R17: 33.2 ps worst at TT on
                                                               the SRAM leaves hung after the tree.        sign-off's extraction
-I4    medium    Global route overflowed by 669 to 700         Ring pins in one window at the ring's       R11 to R14, and the route
-                tracks, routed with ``-allow_congestion``.    channel, routability-driven placement,      stage of the final run
-                                                              layer adjustments by layer role, the two
-                                                              rails' M5 straps apart.
+I4    medium    Global route overflowed by 669 to 700         Ring pins in one window at the ring's       R11 to R14, R27; scan pins
+                tracks, routed with ``-allow_congestion``.    channel, routability-driven placement,      at the channel mouths (R26)
+                                                              layer adjustments by layer role, the two    and strip blockages (R28)
+                                                              rails' M5 straps apart (30 tracks, R19),    not kept; zero not reached
+                                                              placement density 0.50 (4 tracks, R27).
+                                                              What is left in the south strip is the
+                                                              bank select of pipe 2's TC macros crossing
+                                                              a back-to-back pair (R29 record).
 I5    medium    The hold ECO added 3,151 cells to a routed    SRAM clocks lead their registers by 40 ps,  R11, R17 (ECO changes no
                 layout that read -2.1 ps.                     hold is mended at global route with the     cell)
                                                               margin that sign-off needs, and the ECO
@@ -138,6 +143,12 @@ I11   low       Mutant survivor 8: lane 1's message-context   The ecc run now co
                                                               only in a field the interface leaves open.
 I12   low       The timing views cannot carry the reset       Integration notes give the reset inputs'    R24
                 inputs' bound, which ignores clock latency.   bound from the specification.
+I13   low       The fast view gives ``cpl_ready`` 12.1 ps     A scratch timing session puts the port's    R29 record, section 7; a
+                less hold than sign-off (R29).                worst hold path at an endpoint whose own    5.1 ps offset of that
+                                                              worst path starts elsewhere, so sign-off's  session at another flop
+                                                              table never pairs them; there the view      is not explained
+                                                              reads 1.2 ps more than the session. The
+                                                              difference lies in the comparison.
 ====  ========  ============================================  ==========================================  ==============================
 
 4 Model counterexamples

@@ -78,7 +78,7 @@ signal_layers clock_layers            lowest and highest routing layer          
 route_layer_adjustments               share of tracks left to the detailed router           0.25 on M2 to M4, 0.15 on M5, 0.10 above
 layer_rc                              R (kohm/um) and C (fF/um) of M2 to M7                 fitted in run R22
 signal_wire_rc clock_wire_rc          R and C per um for placement estimates                fitted in run R22
-max_wire_length_um place_density      longest unbuffered wire, placement density            100, 0.60
+max_wire_length_um place_density      longest unbuffered wire, placement density            100, 0.50
 ====================================  ====================================================  ===========================================
 
 2.2 Floorplan
@@ -100,7 +100,8 @@ write_bump_feeds FILE  proc that writes sign-off's supply feed points as TOML  M
 
 Sign-off reads the feed points from the block's own configuration, so they
 are copied there from ``build/flow/floorplan/bump_feeds.toml`` whenever the
-outline changes. Stale points failed the drop check in run R09.
+outline or the bump straps change. Stale points failed the drop check in run
+R09; ``make check-feeds`` now compares the two and fails on any difference.
 
 2.3 Clock
 ---------
@@ -228,6 +229,7 @@ check-margins    endpoints that met their margin after the tree and fail at sign
 clock-figures    insertion delay and skew of each clock at SS and FF on the final layout
 compare-views    port timing of the views against sign-off
 early            sign-off's early run on the placed DEF
+check-feeds      the sign-off configuration's feed points against those that the floorplan writes
 check-floorplan  outline, utilisation, macro channels and keep-outs, pin sides, layers and chains
 image            a picture of any stage's DEF, named by ``IMAGE_DEF``
 checks           four-state run after reset, scan shift and SLVT share, each with its bad case
@@ -252,8 +254,8 @@ Spine row        floorplan  SRQ macros that the bands cannot hold, at N = 5 and 
 Edge pins        floorplan  interfaces by edge, M4 and M6 west and east, M5 and M7 north and south
 Ring pin window  floorplan  ring, clock, reset and enable pins 0.432 um apart at the south message-context channel
 Scan pins        floorplan  each core chain's input and output under the west and east half of its slice (R11)
-Power grid       floorplan  M5 straps of the two rails alternating (R14), V6 and V8 cut pitches, 50 um bump pitch
-Extra M8 straps  floorplan  a second M8 strap of each rail between bump rows, VDD at 8.5 um and VSS at 32.8 um
+Power grid       floorplan  M5 straps of the two rails alternating (R14), M7 pairs at 5.4 um, V6 and V8 cut pitches
+Upper straps     floorplan  three 2 um M8 and M9 straps a rail in 50 um, clear of the other rail's pads (R25)
 Clock trunk      clock      two BUFx12 from the core_clk pin up that channel to mid-spine, where the tree is rooted
 SRAM clock lead  clock      SRAM clock pins built 40 ps ahead of the registers (R11)
 ECO              eco        one round of setup and then hold repair
@@ -261,7 +263,7 @@ Chains           setup      15 core_clk chains and one ring_clk chain
 Measured values  setup      layer adjustments, wire values and margins (section 3)
 ===============  =========  =======================================================================================
 
-The extra M8 straps have not yet been judged at sign-off. Outside the four
+The grid of R25 passed sign-off's drop check on its own layout. Outside the four
 files the block also owns its constraints, which every stage reads,
 ``design.json``, its sign-off configuration and limits in ``signoff/``, the
 testbenches of the four-state and scan-shift checks in ``scripts/``, the

@@ -45,7 +45,7 @@ Clock and reset generation         south   ``core_clk``, ``ring_clk``, ``core_rs
 
 Pins stand on the die edge, 0.4 um deep, with the layers below. Positions
 run along the edge from the south-west corner, in um, and are those of the
-layout of run R19. Bits run upward with the position.
+layout of run R29, unchanged since R19. Bits run upward with the position.
 
 =================================  =====  ====  ======  ================  ==========
 Ports                              Edge   Pins  Layers  Position (um)     Budget
@@ -90,7 +90,7 @@ from this figure and not from the views (run R24).
 ========
 
 The table gives the insertion delay from each clock pin to the block's
-registers and the skew among them, on the routed layout of run R19 at each
+registers and the skew among them, on the routed layout of run R29 at each
 corner, from the Ljutomer-RXD Specification, section 5.2. A top balances
 its own registers that exchange data with the block against these
 insertion delays.
@@ -99,10 +99,10 @@ insertion delays.
 Clock      Corner  Insertion delay (ps)  Mean (ps)     Skew (ps)  Port registers,
                                                                   largest offset
 =========  ======  ====================  ============  =========  =================
-core_clk   SS      343.9 to 372.5        356.7         28.5       13.4 ps
-core_clk   FF      205.4 to 226.0        215.6         20.6       9.6 ps
-ring_clk   SS      146.5 to 149.5        147.4         3.0        0.7 ps
-ring_clk   FF      81.9 to 84.7          83.1          2.8        1.2 ps
+core_clk   SS      381.5 to 418.2        398.1         36.6       20.1 ps
+core_clk   FF      229.0 to 257.5        240.0         28.5       17.6 ps
+ring_clk   SS      156.9 to 160.9        158.8         4.1        2.1 ps
+ring_clk   FF      87.3 to 92.2          90.4          4.9        3.1 ps
 =========  ======  ====================  ============  =========  =================
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. The only
@@ -135,8 +135,10 @@ inverted output. ``make scan-shift`` shifts a pattern through every chain.
 
 The block has one supply pair, ``VDD`` and ``VSS``. The standard-cell rails
 run on M1 and M2, with straps on M5 to M9. The top reaches the block on M9,
-whose straps run north to south at a 50 um pitch for each rail, VSS midway
-between VDD, 1.6 um wide. M8 straps run east to west under them. Sign-off
+whose straps run north to south, 2 um wide, three for each rail in every
+50 um: one under the rail's bumps and one 15.5 um either side of it, clear of
+the other rail's pads. M8 straps run east to west under them in the same
+pattern. Sign-off
 fed each rail at bumps 50 um apart, one at each crossing of the rail's own
 M9 strap with an M8 strap on a bump row, as points along the M9 strap under
 a 16 um pad. The table gives the strap centres of the bumps that sign-off
@@ -170,7 +172,12 @@ of its own wires on M1 to M9 except to reach its pins and the M9 straps.
   clock-to-output arcs nominal. A top must derate the block instance by 5%
   on cell delays and must not derate its checks (run R24).
 - The reset inputs' bound is not in the views (section 4).
-- The views compare with sign-off within 1.6 ps at every other port, at SS
-  and FF (run R24). The shift mode and the typical corner were not compared.
+- On the layout of run R29 the views compare with sign-off within 2.2 ps at
+  every other port, at SS and FF, except the hold of ``cpl_ready`` at FF,
+  which the fast view gives 12.1 ps less than sign-off. The view takes the
+  port's worst hold path, which sign-off's table does not pair with the
+  port, and a timing session of that path read 1.2 ps less than the view
+  (run R29); a top that uses the view there is within that of the block's
+  own timing. The shift mode and the typical corner were not compared.
 - Every figure that rests on the SRAMs' views, including power and drop, is
-  an estimate. Items still open in the sign-off stand in the README.
+  an estimate. The items that remain open stand in the README.

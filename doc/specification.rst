@@ -251,7 +251,7 @@ registers in the tree, so they arrive earlier by design.
 the ring node, in the same channel.
 
 The table gives the arrival of each clock at its sinks on the routed layout
-of run R19, timed one corner at a time on the extraction that sign-off
+of run R29, timed one corner at a time on the extraction that sign-off
 makes (``make clock-figures``). Skew is the spread from the earliest to the
 latest sink of a class. The port-register offset is the largest distance of
 a register on a port path from the mean arrival of all registers of that
@@ -260,22 +260,24 @@ clock, which sign-off holds within 5% of the period or 30 ps.
 =========  ======  ===============  =====  ============  =========  =========
 Clock      Corner  Sinks            Count  Range (ps)    Mean (ps)  Skew (ps)
 =========  ======  ===============  =====  ============  =========  =========
-core_clk   SS      registers        23764  343.9-372.5   356.7      28.5
-core_clk   SS      SRAM clock pins  34     308.5-334.8   317.3      26.3
-core_clk   SS      clock gates      145    202.8-322.1   275.5      119.3
-core_clk   SS      port registers   960    345.2-370.1   353.5      24.9
-core_clk   FF      registers        23764  205.4-226.0   215.6      20.6
-core_clk   FF      SRAM clock pins  34     186.4-202.0   191.9      15.7
-core_clk   FF      port registers   960    207.1-225.2   216.1      18.1
-ring_clk   SS      registers        156    146.5-149.5   147.4      3.0
-ring_clk   SS      port registers   102    146.9-148.1   147.5      1.2
-ring_clk   FF      registers        156    81.9-84.7     83.1       2.8
-ring_clk   FF      port registers   102    81.9-83.1     82.6       1.1
+core_clk   SS      registers        23764  381.5-418.2   398.1      36.6
+core_clk   SS      SRAM clock pins  34     346.8-366.3   357.1      19.5
+core_clk   SS      clock gates      145    226.9-371.4   305.9      144.5
+core_clk   SS      port registers   958    384.7-418.2   399.9      33.5
+core_clk   FF      registers        23764  229.0-257.5   240.0      28.5
+core_clk   FF      SRAM clock pins  34     209.2-223.3   215.3      14.1
+core_clk   FF      port registers   958    231.3-257.5   242.1      26.3
+ring_clk   SS      registers        156    156.9-160.9   158.8      4.1
+ring_clk   SS      port registers   102    156.9-160.9   158.8      4.0
+ring_clk   FF      registers        156    87.3-92.2     90.4       4.9
+ring_clk   FF      port registers   102    87.3-92.2     90.4       4.9
 =========  ======  ===============  =====  ============  =========  =========
 
-The largest port-register offset is 13.4 ps at SS and 9.6 ps at FF for
-``core_clk``, and 0.7 ps and 1.2 ps for ``ring_clk``. The SRAM lead comes
-out as 39.4 ps at SS and 23.7 ps at FF against the register mean.
+The largest port-register offset is 20.1 ps at SS and 17.6 ps at FF for
+``core_clk``, and 2.1 ps and 3.1 ps for ``ring_clk``. The SRAM lead comes
+out as 41.0 ps at SS and 24.7 ps at FF against the register mean. Between
+R19 and R29 the grid and the placement density changed (R25, R27), and the
+mean insertion of the registers at SS rose from 356.7 ps to 398.1 ps.
 
 5.3 Crossings
 -------------
@@ -375,16 +377,17 @@ The standard-cell rails run on M1 and M2, with straps on M5 to M9. The core's
 M5 straps have a 5.4 um pitch, with the VDD and VSS straps alternating 2.7 um
 apart, so that the via stacks down to the rails never cut the M4 tracks of
 one column at every row. Over the macros, M5 straps at a 2.16 um pitch pick
-up their M4 supply rails. M6 and M7 straps join M5 to the upper grid.
+up their M4 supply rails. M6 and M7 straps join M5 to the upper grid, both at
+a 5.4 um pitch for each rail.
 
-M8 and M9 carry the grid at a 50 um pitch for each rail, VSS midway between
-VDD. Each rail has bumps at most 50 um apart, one at each crossing of its own
-M9 strap and M8 strap on a bump row, and sign-off feeds each bump as points
-along the M9 strap under its 16 um pad. A second M8 strap of each rail runs
-between its bump rows, about 4 um from the other rail's strap, so that the strips
-along the north and south edges lie within 12 um of a strap of each rail.
-These straps carry no bump. The static drop limit is 2% per rail with every
-256x128 macro at 3 mW and every 256x64 macro at 2 mW.
+M8 and M9 carry no signal. Each rail has bumps at most 50 um apart, one at
+each crossing of its own M9 strap and M8 strap on a bump row, VSS midway
+between VDD, and sign-off feeds each bump as points along the M9 strap under
+its 16 um pad. Each rail has three M8 and three M9 straps in every 50 um,
+2 um wide, the kit's widest on these layers: the one under its bumps and one
+15.5 um either side of it, which keeps them half a micron clear of the other
+rail's pads; the two outer ones carry no bump. The static drop limit is 2%
+per rail with every 256x128 macro at 3 mW and every 256x64 macro at 2 mW.
 
 8 Budgets and margins
 =====================

@@ -24,7 +24,10 @@ The table lists every run by the stage it reached. Overflow is that of
 global routing, in tracks, after the global-route stage's repair, and DRC
 counts the router's markers. A dash marks a figure that the stage does not
 give. From R17 on, the ECO times the layout on sign-off's extraction.
-Runs R21 to R24 measured the R10 layout and built no layout of their own.
+Runs R21 to R24 measured the R10 layout and built no layout of their own. R25
+was judged by sign-off's power and drop checks alone, and R30 is the
+release run on the build of R29. R28 was stopped after
+detailed routing, and its bracketed figures are the route stage's own.
 
 .. table:: Runs of the flow
 
@@ -56,4 +59,10 @@ Runs R21 to R24 measured the R10 layout and built no layout of their own.
    R22  3     correlation      --        --        --         --        --   --     R22
    R23  3     correlation      --        --        --         --        --   --     R23
    R24  3     views            --        --        --         --        --   --     R24
+   R25  3     drop check       +36.2     0         +8.6       17        0    18571  R25
+   R26  3     ECO              +17.7     0         +9.8       54        0    19213  R26
+   R27  3     ECO              +22.4     0         +9.4       4         0    18606  R27
+   R28  3     stopped          (-7.7)    (-7.7)    (+6.8)     5         --   --     R28
+   R29  3     full sign-off    +22.4     0         +9.4       4         0    18606  R29
+   R30  3     release run      +22.4     0         +9.4       4         0    18606  R30
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
