@@ -25,8 +25,12 @@ commit with an empty build folder, alone on the machine: 78.5 minutes of
 wall time, 7.3 of them for the flow from synthesis to GDS. Its whole
 sign-off run said **SIGNOFF PASS**, 28 checks passed, none open, and wrote
 `runs/signoff.csv`. R30 is the `--release` run on the same build: **SIGNOFF
-PASS**, 29 checks passed, the record included. The commits after `c101d5b`
-change documents, records and the wording of the pending list only.
+PASS**, 29 checks passed, the record included. The project's wire-delay
+check still misses its target, so the block is not signed off (Status).
+The commits after `c101d5b` change documents, records and the wording of
+the pending list only. The test command, `make ci`, passed all three of its
+steps on a clean checkout of `f4dde1f` with an empty build folder and an
+empty `HOME`, in 17 minutes.
 
 ## Targets and results
 
@@ -67,9 +71,13 @@ Liberty and are estimates.
 
 ## Status
 
-The block is signed off: R29 says SIGNOFF PASS, and its figures are in
-`runs/signoff.csv`. Its record is `runs/R29_signoff.rst`, and that of the
-release run, which also says SIGNOFF PASS, `runs/R30_release.rst`.
+The sign-off command says SIGNOFF PASS on the layout of R29, and its
+figures are in `runs/signoff.csv`. Its record is `runs/R29_signoff.rst`,
+and that of the release run, which also says SIGNOFF PASS,
+`runs/R30_release.rst`. The block is not signed off all the same, because
+the project's own wire-delay check, which `make signoff` runs after the
+command, misses its target after three attempts and stays in the pending
+list. Release 1.0 goes on from this routed database.
 
 Closed: the specification, interface and Murphi models; the RTL at full
 size, frozen at commit `dfff731` with N = 3; the testbench with its
@@ -83,7 +91,7 @@ every 50 um bump pitch and M7 pairs at 5.4 um, which took the VDD drop from
 2.40% (R20) to 1.45% (R25, R29). Hold is mended at global route, and the
 routed ECO, timed on sign-off's own extraction, changes no cell.
 
-Open, none of them a sign-off item:
+Open, none of them an item of the sign-off command:
 
 - Estimated wire delay within 15% of extracted reaches 49.1% of the 10,105
   routed nets over 50 um (R29), against 90%. Three attempts on R10 (R21 to
