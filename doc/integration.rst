@@ -12,10 +12,13 @@ Ljutomer-RXD Integration Notes
 ``rxd`` is delivered as a hard block of 386.208 um by 243.000 um, with a
 core of 381.888 um by 238.680 um inside a 2.16 um pin margin. Its ports,
 word formats, registers and outcomes are defined in the Ljutomer-RXD
-Interface. ``make views`` builds the hand-off views from the signed-off
-layout: GDS, abstract LEF, the final netlist, Liberty timing views at SS
-and FF, the SPEF of each corner and the SDC of each mode at each corner.
-None of them is kept in the repository.
+Interface. ``make views`` builds the hand-off views from the routed layout
+of the release: GDS, abstract LEF, the final netlist, Liberty timing views
+at SS and FF, the SPEF of each corner and the SDC of each mode at each
+corner. Each timing view is written in a session that loads only its own
+corner's Liberty, because with both corners loaded the fast view takes the
+slow clock-to-output and would hide hold misses at the top. None of the
+views is kept in the repository.
 
 2 Neighbours
 ============
