@@ -88,7 +88,7 @@ the spine, with every SRAM clock pin built 40 ps ahead of the registers; its
 insertion delay and skew at SS and FF stand in the specification, section
 5.2. The power grid carries three 2 um M8 and M9 straps of each rail in
 every 50 um bump pitch and M7 pairs at 5.4 um, which took the VDD drop from
-2.40% (R20) to 1.45% (R25, R29). Hold is mended at global route, and the
+2.40% (R20) to 1.46% (R25) and 1.45% (R29). Hold is mended at global route, and the
 routed ECO, timed on sign-off's own extraction, changes no cell.
 
 Open, none of them an item of the sign-off command:
