@@ -74,5 +74,5 @@ by 50 um square reads 11 to 17 mV in the south band, highest over the
 stacked 256x64 pairs at x 20 to 70 um and 265 to 315 um, and 7 to 13 mV in
 the north band. The worst drop now lies inside the macro band, where the
 SRAMs draw through the M5 straps over them, and a second grid change
-(wider or denser M5 over the stacked pairs) was not made in this session.
+(wider or denser M5 over the stacked pairs) was not made with it.
 The row stays in the pending list.

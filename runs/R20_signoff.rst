@@ -84,6 +84,6 @@ list names.
 6 Not run
 =========
 
-No ``--release`` run was made, since a second whole run would not have
-ended within the session. The record check had nothing to compare, since
+No ``--release`` run was made on this layout, since a second whole run
+did not fit before the layout changed again. The record check had nothing to compare, since
 this run wrote the first record.
