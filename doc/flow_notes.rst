@@ -53,8 +53,10 @@ with another ``BLOCK`` has not been run.
 ``setup.tcl`` is read by every stage, by the synthesis script, extraction,
 views and pictures, and by plain ``tclsh`` in the equivalence target, the
 margin check and the SLVT count, so it must hold plain Tcl. The table lists
-what the library and the project's scripts read from it. The margins follow
-in section 3.
+what the library and the project's scripts read from it. The make files
+take ``macro_names`` from it too, for the RTL file list, the GDS merge, the
+macro models of the checks and the equivalence black boxes. The margins
+follow in section 3.
 
 ====================================  ====================================================  ===========================================
 Name                                  Meaning                                               rxd
