@@ -20,7 +20,7 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci-flow synth floorplan place cts grt route eco final views equiv correlation check-margins \
+.PHONY: ci-flow synth floorplan place cts grt route eco final views equiv hold-cells correlation check-margins \
         early check-feeds check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
@@ -32,7 +32,7 @@ COMMON_SCRIPTS   := flow/lib/common.tcl flow/$(BLOCK)/setup.tcl $(CONSTRAINTS) $
 FLOORPLAN_INPUTS := $(COMMON_SCRIPTS) flow/lib/floorplan.tcl flow/lib/scan.tcl \
                     flow/$(BLOCK)/floorplan.tcl
 PLACE_INPUTS     := $(COMMON_SCRIPTS) flow/lib/place.tcl flow/lib/scan.tcl
-CTS_INPUTS       := $(COMMON_SCRIPTS) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
+CTS_INPUTS       := $(COMMON_SCRIPTS) flow/lib/cts.tcl flow/lib/scan.tcl flow/$(BLOCK)/clock.tcl
 GRT_INPUTS       := $(COMMON_SCRIPTS) flow/lib/grt.tcl
 ROUTE_INPUTS     := $(COMMON_SCRIPTS) flow/lib/route.tcl
 ECO_INPUTS       := $(COMMON_SCRIPTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(BLOCK)/eco.tcl
@@ -236,7 +236,7 @@ compare-views-bad:
 # router markers, then the hold ECO on the routed database, judged on slack
 # that signoff/pending does not list, then the
 # early sign-off and the floorplan check of the placed design, the bad case
-# that must fail that check, and the proof that the routed netlist equals
+# that must fail that check, and the proof that the final netlist equals
 # the RTL
 ci-flow:
 	@status=0; \
@@ -265,9 +265,13 @@ ci-flow:
 	$(MAKE) equiv || status=1; \
 	exit $$status
 
-# The routed netlist against the RTL
-equiv: $(BUILD)/route/route.def
-	$(call prove_equal,$(realpath $(BUILD))/equiv,$(realpath $(BUILD))/route/$(BLOCK).v,$(RTL_FILES),$(BUILD)/synth/stages)
+# The final netlist, with the ECO's cells, against the RTL
+equiv: $(BUILD)/final/$(BLOCK).def
+	$(call prove_equal,$(realpath $(BUILD))/equiv,$(realpath $(BUILD))/final/$(BLOCK).v,$(RTL_FILES),$(BUILD)/synth/stages)
+
+# Hold cells by stage and by end class
+hold-cells: $(BUILD)/final/$(BLOCK).def
+	python3 scripts/hold_cells.py $(BUILD) hold $(MACRO_NAMES) | tee $(BUILD)/hold_cells.txt
 
 # Wire delay estimated on the route stage's own guides against that
 # extracted from the detailed route, and the global-route WNS against that

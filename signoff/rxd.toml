@@ -95,7 +95,7 @@ reason = "held stable under the request or the acknowledge, and loaded through a
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and again leaf by leaf after the clock tree"
 
 # ----------------------------------------------------------------------------
 # Power feeds

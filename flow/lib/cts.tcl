@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 load_stage $::env(PLACE)
 source flow/$block_name/clock.tcl
 
@@ -22,9 +23,17 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# Chains again, leaf by leaf, and the new links' wire length
+estimate_parasitics -placement
+scan_restitch
+unset_case_analysis [get_ports $scan_enable]
+repair_design -max_wire_length $max_wire_length_um
+set_case_analysis 0 [get_ports $scan_enable]
+detailed_placement
+
+# Setup only; hold is mended in the ECO on the routed layout
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin_ps
-repair_timing -hold -hold_margin $cts_hold_margin_ps
 
 # Scan enable, with its case lifted, as at global route
 unset_case_analysis [get_ports $scan_enable]

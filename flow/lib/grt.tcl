@@ -14,9 +14,9 @@ global_route -congestion_report_file $stage_dir/reports/congestion.rpt -allow_co
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end > $stage_dir/reports/setup_before_repair.rpt
 
+# Hold is mended after routing, on sign-off's extraction
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin_ps
-repair_timing -hold -hold_margin $route_hold_margin_ps
 
 # The scan enable is held constant by case analysis, so repair skips its
 # tree. The case is lifted while its slew and load are repaired on the

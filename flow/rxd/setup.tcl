@@ -77,6 +77,10 @@ set slvt_cells   [dict keys [dict filter $kit_cells key {*_ASAP7_75t_SL}]]
 set synth_dont_use  [lsort -unique [concat $physical_only $sub_unit $no_scan_twin $scan_cells]]
 set layout_dont_use [lsort -unique [concat $sub_unit $no_scan_twin]]
 
+# The kit's delay cells, for hold repair alone. The smallest takes 80% of
+# the area of BUFx2 and gives more delay.
+set hold_cells   [dict keys [dict filter $kit_cells key {HB*_ASAP7_75t_R}]]
+
 # SLVT cells stay at most a quarter of all cells, which make slvt checks.
 set slvt_cap_pct 25
 
@@ -90,6 +94,7 @@ set scan_twins {
     DFFHQNx3 SDFHx3
 }
 set scan_masters  [dict keys [dict filter $kit_cells key {SDFH*}]]
+set synchroniser_heads *_sync.first_stage*
 set scan_enable   scan_en
 set scan_inputs   scan_in
 set scan_outputs  scan_out
@@ -181,18 +186,13 @@ set place_setup_margin_ps   20
 # (+37.7 to +11.5 ps before repair), and sign-off read +32.6 ps at SS.
 set cts_setup_margin_ps     15
 
-# Hold after the tree read +8.0 ps, and sign-off +8.8 ps at FF.
+# Hold is not mended after the tree. Ends with this much hold there are
+# held to sign-off by make check-margins.
 set cts_hold_margin_ps      8
 
 # Global route. The detailed route lost 2.9 ps of setup (+20.8 to +17.9)
-# on extracted wires in R08. Hold lost 5.5 ps from global route to the
-# detailed route in R13 (+14.1 to +8.6), and sign-off read 6.5 ps less
-# than the flow's own extraction there (+8.6 to +2.1 at FF), so the margin
-# keeps 4 ps above both and hold is mended here, not in the ECO. In R10,
-# with 6 ps here, the ECO found 69 ends under its margin and added 3,151
-# cells.
+# on extracted wires in R08.
 set route_setup_margin_ps   5
-set route_hold_margin_ps    16
 
 # Scan enable. Sign-off read 0.467 ns of slew at SE pins where the
 # placement estimate gave under 0.32 ns (R09), so its repair after the
@@ -201,10 +201,14 @@ set scan_enable_slew_margin_pct 20
 
 # ECO on the extracted route. R11's route read -1.8 ps of setup at SS on
 # an SRAM read-data path that global route had at +32.4 ps, so setup is
-# mended with the global route's 5 ps. Its hold read +9.8 ps at FF, and
-# the margin for sign-off's extraction is kept at global route. A hold margin
-# of 5 ps made the layout tool pad 1,231 ends that already met it (980
-# cells), so the ECO mends only ends that miss, with a margin just under
-# zero, which the tool takes as no padding.
+# mended with the global route's 5 ps.
 set eco_setup_margin_ps     5
-set eco_hold_margin_ps      -0.1
+
+# Hold is mended once, here, on the extraction that sign-off reads. On R29
+# its 20 worst ends read within 0.05 ps of sign-off, where the global
+# route's estimate had drifted by up to 11.2 ps from sign-off at 8,482 ends
+# within 25 ps of their hold, so a margin at global route would have had to
+# pad every end under 12 ps. A second round mends the ends that the first
+# round's own wires leave short. With 1 ps, sign-off read +0.3 ps where
+# that round read +1.1 ps (R32), so the margin is 2 ps.
+set eco_hold_margin_ps      2.0
