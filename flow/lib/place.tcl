@@ -12,7 +12,8 @@ load_stage $::env(FLOORPLAN)
 # overflows, which was the middle of the spine in the message unit.
 global_placement -density $place_density -skip_io
 scan_stitch
-global_placement -incremental -density $place_density -timing_driven -routability_driven
+global_placement -incremental -density $place_density -timing_driven -routability_driven \
+    -routability_target_rc_metric $place_route_target
 
 estimate_parasitics -placement
 buffer_ports

@@ -17,9 +17,9 @@ set stack_gap     0.96
 # strap or via stack at the core edge blocks their access.
 set core_margin   2.16
 
-# The core height is an odd multiple of 1.08 um, a whole number of rows
-# that puts the pins of the north band's flipped macros on M4 tracks.
-# The router finds no access to them half a pitch off.
+# The core height is an odd multiple of 1.08 um, a whole number of rows.
+# It was chosen to put the pins of a band flipped at the top edge on M4
+# tracks, and stays with the outline.
 set y_grid        2.16
 
 # Cells grow by the scan flops (0.073 um2 more per flop), then by port,
@@ -174,12 +174,10 @@ source $kit_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # Each pair has its west macro mirrored, so both pin edges face the pair's
-# channel. In the north band both are flipped in y as well, which brings
-# the address and control pins, at the top of the macro, to the spine, and
-# the band hangs from the core's top edge. Stacked macros keep a gap of
-# two M4 pitches, as pins that meet across an abutment break the spacing
-# rules.
-proc place_band {slots y_edge flip} {
+# channel. A flipped band has its macros turned over in y as well. Stacked
+# macros keep a gap of two M4 pitches, as pins that meet across an abutment
+# break the spacing rules.
+proc place_band {slots y_edge hang flip} {
     set x [expr {$::core_margin + $::west_end}]
     set index 0
     foreach slot $slots {
@@ -187,7 +185,7 @@ proc place_band {slots y_edge flip} {
         set orient [expr {$west ? ($flip ? "R180" : "MY") : ($flip ? "MX" : "R0")}]
         set height [expr {($::stack_gap) * ([llength $slot] - 1)}]
         foreach inst $slot { set height [expr {$height + double([[$inst getMaster] getHeight]) / $::dbu}] }
-        set y [expr {$flip ? $y_edge - $height : $y_edge}]
+        set y [expr {$hang ? $y_edge - $height : $y_edge}]
         foreach inst $slot {
             $inst setOrient $orient
             $inst setLocation [um $x] [um $y]
@@ -199,8 +197,43 @@ proc place_band {slots y_edge flip} {
     }
 }
 
-place_band $north [expr {$core_margin + $core_height}] 1
-place_band $south $core_margin 0
+# Pins of a band on M4 tracks: the band moves away from its core edge by
+# the least amount that puts a pin centre on a track. The router finds no
+# access to pins half a pitch off.
+proc align_band {slots hang} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    lassign [lrange [$grid getGridY] 0 1] first second
+    set pitch [expr {$second - $first}]
+    set inst [lindex $slots 0 0]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set off [expr {($centre - $first) % $pitch}]
+    set shift [expr {$hang ? -$off : ($pitch - $off) % $pitch}]
+    foreach slot $slots {
+        foreach inst $slot {
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [expr {$y + $shift}]
+            $inst setPlacementStatus FIRM
+        }
+    }
+    return [expr {double($shift) / $::dbu}]
+}
+
+# Read data pins take the lower 37 um of an upright macro's pin edge, and
+# address and control pins its top. Both bands turn their read data to the
+# spine, where the pipes' read multiplexers then sit: the north band stands
+# upright from the core's top edge and the south band is flipped. With the
+# read data at the die edges, each multiplexer sat at the channel ends and
+# crossed its pipe's macro pairs through the strip between the core and the
+# die edge, which overflowed.
+place_band $north [expr {$core_margin + $core_height}] 1 0
+place_band $south $core_margin 0 1
+puts [format "Bands moved %.3f um (north) and %.3f um (south) to put their pins on tracks" \
+    [align_band $north 1] [align_band $south 0]]
 
 # Third row for N = 5 and 6, centred in the spine
 if {[llength $spine_row]} {
@@ -209,7 +242,7 @@ if {[llength $spine_row]} {
     set row_width [expr {$row_pairs * (2 * $macro_width + $channel) + ($row_pairs - 1) * $pair_halo}]
     set saved $west_end
     set west_end [snap [expr {($core_width - $row_width) / 2}] $site_width]
-    place_band [lmap inst $spine_row { list $inst }] $row_y 0
+    place_band [lmap inst $spine_row { list $inst }] $row_y 0 0
     set west_end $saved
 }
 

@@ -171,6 +171,12 @@ set max_wire_length_um 100
 # 14 ps of setup slack on the ECO stage's extraction.
 set place_density 0.50
 
+# The placer's second pass swells cells where the global route's demand
+# passes this share of capacity. At the default of 1.0 the repairs that
+# follow left single gcell edges one track over, and at 0.9 the route
+# stage's own global route left one M6 edge one track over (R32).
+set place_route_target 0.85
+
 # ----------------------------------------------------------------------------
 # Margins by stage
 # ----------------------------------------------------------------------------
