@@ -29,7 +29,7 @@ proc read_kit {} {
 proc set_wire_values {} {
     source $::kit_dir/setRC.tcl
     foreach {layer resistance capacitance} $::layer_rc {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $::estimate_c_scale}]
     }
     set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
     set_wire_rc -clock  -resistance [lindex $::clock_wire_rc 0]  -capacitance [lindex $::clock_wire_rc 1]

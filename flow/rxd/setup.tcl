@@ -149,6 +149,14 @@ set layer_rc {
     M7  1.2510e-02 1.4260e-01
 }
 
+# Global-route estimates are held to sign-off's extraction. On the nets
+# over 50 um of the R32 layout, their capacitance read 11% over sign-off's
+# at the median: 5% from the pin and via loads that the estimate adds to
+# the fitted wire, and 6% by which the layout tool's extraction, to which
+# the layer values were fitted, reads over sign-off's (7.5% on R10, R24).
+# Global route then read the worst setup path 44 ps below sign-off.
+set estimate_c_scale 0.90
+
 # Placement estimates, from the same fit: extracted totals over routed
 # length of the signal nets and of the clock nets.
 set signal_wire_rc {2.5929e-02 1.8662e-01}
