@@ -151,7 +151,44 @@ I13   low       The fast view gives ``cpl_ready`` 12.1 ps     A scratch timing s
                                                               difference lies in the comparison.
 ====  ========  ============================================  ==========================================  ==============================
 
-4 Model counterexamples
+4 Area recovery review
+======================
+
+The release 1.0 layout (R29) was read again for its hold cells and its
+last tracks of overflow, against the flow's logs and the sign-off
+reports. Each finding came with a figure from those reports, and each was
+settled by the run named beside it.
+
+====  ========  ============================================  ==========================================  ==============================
+Id    Severity  Failing case                                  Outcome                                     Run
+====  ========  ============================================  ==========================================  ==============================
+A1    high      13,975 hold cells, 11.8% of all cells, 9,868  Chains stitched again after the tree, a     R31 trials; R33: 95 hold
+                of them ahead of scan inputs. Chains were     leaf at a time. Ends under 8 ps of hold     cells ahead of scan inputs
+                stitched by location before the tree, so a    after the tree fell from 3,597 to 948, 149
+                shift path between leaves paid the derates    of them scan inputs.
+                of the clock paths that its flops do not
+                share.
+A2    high      Hold was padded twice, to 8 ps after the      Hold is mended once, in the ECO, on the     R31 trials; R33: 761 hold
+                tree and to 16 ps at global route, whose      extraction that sign-off reads, in two      cells in all, 17,512 um2 of
+                estimate drifted from sign-off by up to       rounds at 2 ps, on ends that miss only,     cells
+                11.2 ps. The repair also padded ends that     with the kit's delay cells.
+                met its margin.
+A3    medium    Overflow of 4 to 5 tracks with or without     Both bands turn their read data to the      R32 trials; R33: no overflow
+                the hold cells, in the south die-edge         spine, and the placer aims at 85% of        at global route or in the
+                strip, where pipe 2's read multiplexer        routing capacity.                           route stage's global route
+                crossed a macro pair between two channels.
+A4    medium    With the read paths short, the worst setup    Estimated capacitance scaled by 0.90,       R32; R33 ``make
+                path was spine logic, which global route      the median ratio of sign-off's              correlation``
+                read 39 ps below sign-off, against 25 ps      extraction to the estimate on nets over
+                allowed (R32 trial F2r).                      50 um.
+A5    low       Input-port registers take most of the hold    Listed. The port budgets stay, so these     R31 section 4; R33 hold
+                cells left. A port's minimum delay counts     ends stay padded.                           cells by class
+                from the mean arrival with the early
+                derate, and the register's clock comes with
+                the late one.
+====  ========  ============================================  ==========================================  ==============================
+
+5 Model counterexamples
 =======================
 
 The Murphi models found one fault in the specification as first written

@@ -34,10 +34,10 @@ Target     Library script           Reads from the block                        
 synth      script in ``tools/``     setup: top, PIPES, Liberty, barred and tie cells  netlist, stage hints, register record, reports
 floorplan  floorplan.tcl, scan.tcl  floorplan.tcl, and setup: taps, scan twins        ``bump_feeds.toml``, scan flops swapped in
 place      place.tcl, scan.tcl      setup: density, wire length, tie cells, chains    scan chains, stitched by location
-cts        cts.tcl                  clock.tcl, setup: margins, scan-enable margin     ``skew.rpt``, slack of every endpoint
+cts        cts.tcl, scan.tcl        clock.tcl, setup: margins, scan-enable margin     chains stitched again by leaf, ``skew.rpt``, endpoint slack
 grt        grt.tcl                  setup: layer adjustments, margins                 congestion before and after repair
 route      route.tcl                setup: layers, fill cells                         netlist, SPEF, ``drc.rpt``, supply, unrouted and marker counts
-eco        eco.tcl, extract.tcl     eco.tcl, setup: ECO margins                       sign-off's extraction of the route
+eco        eco.tcl, extract.tcl     eco.tcl, setup: ECO margins, hold cells           sign-off's extraction of the route
 final      final.tcl                setup: fill and physical cells                    DEF, netlist, SDC, SPEF, antennas, GDS, picture
 =========  =======================  ================================================  ==============================================================
 
@@ -76,11 +76,15 @@ site tap_cell tap_distance            row site, tap and end cap, tap spacing in 
 scan_twins scan_masters               plain flop to scan flop, scan flop masters            DFFHQNx1 to x3 become SDFHx1 to x3
 scan_enable scan_inputs scan_outputs  enable port, bases of the chain buses                 scan_en, scan_in, scan_out
 scan_domains                          clock port to chain numbers                           core_clk 0 to 14, ring_clk 15
+synchroniser_heads                    name pattern of a synchroniser's first flop           ``*_sync.first_stage*``
+hold_cells                            cells freed for the ECO's hold repair alone           HB1xp67 to HB4xp67, RVT
 signal_layers clock_layers            lowest and highest routing layer                      M2 M7, M4 M7
 route_layer_adjustments               share of tracks left to the detailed router           0.25 on M2 to M4, 0.15 on M5, 0.10 above
 layer_rc                              R (kohm/um) and C (fF/um) of M2 to M7                 fitted in run R22
+estimate_c_scale                      factor on the layer values' C in every estimate       0.90 (R32)
 signal_wire_rc clock_wire_rc          R and C per um for placement estimates                fitted in run R22
 max_wire_length_um place_density      longest unbuffered wire, placement density            100, 0.50
+place_route_target                    routing demand at which placement swells cells        0.85 (R32)
 ====================================  ====================================================  ===========================================
 
 2.2 Floorplan
@@ -137,7 +141,7 @@ reroutes every net whose pins changed or moved, fills and extracts.
 ==================  ======================================  ==============================
 Name                Meaning                                 rxd
 ==================  ======================================  ==============================
-eco_round COMMANDS  one round of changes, with its reroute  setup repair, then hold repair
+eco_round COMMANDS  one round of changes, with its reroute  setup and hold repair, then hold repair again
 ==================  ======================================  ==============================
 
 3 Margins and wire values
@@ -167,12 +171,11 @@ Margin                       rxd   Basis
 ===========================  ====  ========================================================================
 place_setup_margin_ps        20    the tree took worst setup from +44.5 to -23.4 ps before repair (R08)
 cts_setup_margin_ps          15    global route read 26 ps below the tree (R08)
-cts_hold_margin_ps           8     +8.0 ps after the tree and +8.8 ps at sign-off, FF (R08)
+cts_hold_margin_ps           8     no repair after the tree; ends with this much are held to sign-off
 route_setup_margin_ps        5     the detailed route lost 2.9 ps (R08)
-route_hold_margin_ps         16    the route lost 5.5 ps and sign-off read 6.5 ps less (R13), plus 4 ps
 scan_enable_slew_margin_pct  20    0.467 ns at sign-off where placement estimated under 0.32 ns (R09)
 eco_setup_margin_ps          5     the route read -1.8 ps on a path that global route had at +32.4 ps (R11)
-eco_hold_margin_ps           -0.1  just under zero, so that repair pads no endpoint that meets hold (R11)
+eco_hold_margin_ps           2     sign-off read 0.8 ps below the second round at 1 ps (R32)
 ===========================  ====  ========================================================================
 
 3.2 Wire values
@@ -213,7 +216,10 @@ up to 16% on one layer. The detailed router also laid 31.4% of the wire of
 these nets on another layer of the same direction (R23). No set of layer
 values met the wire-delay goal, which stands open with its best figure.
 Both the fit and the check extract in the layout tool, whose capacitance ran
-7.5% above sign-off's extraction on the R10 layout (R24).
+7.5% above sign-off's extraction on the R10 layout (R24). Every estimate
+therefore scales the layer values' C by ``estimate_c_scale``, the median
+ratio of sign-off's extracted C to the estimate on nets over 50 um (0.90 on
+the R32 trial layout), which holds global route's WNS to sign-off's.
 
 4 Make targets
 ==============
@@ -225,7 +231,8 @@ Target           Does
 ===============  ======================================================================================================
 synth to final   the stages of section 1 in order: synth, floorplan, place, cts, grt, route, eco, final
 views            abstract LEF, netlist and GDS, and at SS and FF the timing view, SPEF and each mode's SDC
-equiv            proves the routed netlist equal to the RTL, with the macros compared at their pins
+equiv            proves the final netlist equal to the RTL, with the macros compared at their pins
+hold-cells       hold cells by stage and by the end class that each pads
 correlation      wire delay and global-route WNS against extraction and sign-off (section 3.2)
 check-margins    endpoints that met their margin after the tree and fail at sign-off (section 3.1)
 clock-figures    insertion delay and skew of each clock at SS and FF on the final layout
@@ -251,7 +258,7 @@ Item             File       rxd
 ===============  =========  =======================================================================================
 Macro query      floorplan  macros found by instance name (g_pipe, g_tc, g_srq, u_msg.g_mc), stopping on any other
 Outline          floorplan  63% and 1.6:1 with 10.4% cell growth (R05), core height an odd multiple of 1.08 um
-Macro bands      floorplan  facing pairs in a north and a south band, the south band reversed for odd N
+Macro bands      floorplan  facing pairs in two bands, read data to the spine, the south band reversed for odd N
 Spine row        floorplan  SRQ macros that the bands cannot hold, at N = 5 and 6
 Edge pins        floorplan  interfaces by edge, M4 and M6 west and east, M5 and M7 north and south
 Ring pin window  floorplan  ring, clock, reset and enable pins 0.432 um apart at the south message-context channel

@@ -48,7 +48,7 @@ Clock and reset generation         south   ``core_clk``, ``ring_clk``, ``core_rs
 
 Pins stand on the die edge, 0.4 um deep, with the layers below. Positions
 run along the edge from the south-west corner, in um, and are those of the
-layout of run R29, unchanged since R19. Bits run upward with the position.
+layout of run R33, unchanged since R19. Bits run upward with the position.
 
 =================================  =====  ====  ======  ================  ==========
 Ports                              Edge   Pins  Layers  Position (um)     Budget
@@ -93,7 +93,7 @@ from this figure and not from the views (run R24).
 ========
 
 The table gives the insertion delay from each clock pin to the block's
-registers and the skew among them, on the routed layout of run R29 at each
+registers and the skew among them, on the routed layout of run R33 at each
 corner, from the Ljutomer-RXD Specification, section 5.2. A top balances
 its own registers that exchange data with the block against these
 insertion delays.
@@ -102,10 +102,10 @@ insertion delays.
 Clock      Corner  Insertion delay (ps)  Mean (ps)     Skew (ps)  Port registers,
                                                                   largest offset
 =========  ======  ====================  ============  =========  =================
-core_clk   SS      381.5 to 418.2        398.1         36.6       20.1 ps
-core_clk   FF      229.0 to 257.5        240.0         28.5       17.6 ps
-ring_clk   SS      156.9 to 160.9        158.8         4.1        2.1 ps
-ring_clk   FF      87.3 to 92.2          90.4          4.9        3.1 ps
+core_clk   SS      396.7 to 425.4        409.5         28.7       12.8 ps
+core_clk   FF      238.4 to 264.2        247.4         25.8       9.1 ps
+ring_clk   SS      134.8 to 138.2        136.9         3.3        2.0 ps
+ring_clk   FF      78.5 to 81.6          79.7          3.1        1.2 ps
 =========  ======  ====================  ============  =========  =================
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. The only
@@ -175,12 +175,11 @@ of its own wires on M1 to M9 except to reach its pins and the M9 straps.
   clock-to-output arcs nominal. A top must derate the block instance by 5%
   on cell delays and must not derate its checks (run R24).
 - The reset inputs' bound is not in the views (section 4).
-- On the layout of run R29 the views compare with sign-off within 2.2 ps at
-  every other port, at SS and FF, except the hold of ``cpl_ready`` at FF,
-  which the fast view gives 12.1 ps less than sign-off. The view takes the
-  port's worst hold path, which sign-off's table does not pair with the
-  port, and a timing session of that path read 1.2 ps less than the view
-  (run R29); a top that uses the view there is within that of the block's
-  own timing. The shift mode and the typical corner were not compared.
+- On the layout of run R33 the views compare with sign-off within 4.7 ps at
+  every other port, at SS and FF. The largest difference is the setup of
+  ``upd_data[31]``, 4.7 ps less in the view at both corners. The fast view
+  now gives ``cpl_ready`` 0.5 ps less hold than sign-off, where it gave
+  12.1 ps less on the R29 layout. The shift mode and the typical corner
+  were not compared.
 - Every figure that rests on the SRAMs' views, including power and drop, is
   an estimate. The items that remain open stand in the README.

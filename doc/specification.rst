@@ -251,7 +251,7 @@ registers in the tree, so they arrive earlier by design.
 the ring node, in the same channel.
 
 The table gives the arrival of each clock at its sinks on the routed layout
-of run R29, timed one corner at a time on the extraction that sign-off
+of run R33, timed one corner at a time on the extraction that sign-off
 makes (``make clock-figures``). Skew is the spread from the earliest to the
 latest sink of a class. The port-register offset is the largest distance of
 a register on a port path from the mean arrival of all registers of that
@@ -260,24 +260,25 @@ clock, which sign-off holds within 5% of the period or 30 ps.
 =========  ======  ===============  =====  ============  =========  =========
 Clock      Corner  Sinks            Count  Range (ps)    Mean (ps)  Skew (ps)
 =========  ======  ===============  =====  ============  =========  =========
-core_clk   SS      registers        23764  381.5-418.2   398.1      36.6
-core_clk   SS      SRAM clock pins  34     346.8-366.3   357.1      19.5
-core_clk   SS      clock gates      145    226.9-371.4   305.9      144.5
-core_clk   SS      port registers   958    384.7-418.2   399.9      33.5
-core_clk   FF      registers        23764  229.0-257.5   240.0      28.5
-core_clk   FF      SRAM clock pins  34     209.2-223.3   215.3      14.1
-core_clk   FF      port registers   958    231.3-257.5   242.1      26.3
-ring_clk   SS      registers        156    156.9-160.9   158.8      4.1
-ring_clk   SS      port registers   102    156.9-160.9   158.8      4.0
-ring_clk   FF      registers        156    87.3-92.2     90.4       4.9
-ring_clk   FF      port registers   102    87.3-92.2     90.4       4.9
+core_clk   SS      registers        23764  396.7-425.4   409.5      28.7
+core_clk   SS      SRAM clock pins  34     361.9-382.7   374.2      20.8
+core_clk   SS      clock gates      145    243.2-381.1   317.2      137.9
+core_clk   SS      port registers   957    396.7-418.3   406.8      21.7
+core_clk   FF      registers        23764  238.4-264.2   247.4      25.8
+core_clk   FF      SRAM clock pins  34     217.3-236.1   228.1      18.8
+core_clk   FF      port registers   957    238.5-256.5   246.0      18.1
+ring_clk   SS      registers        156    134.8-138.2   136.9      3.3
+ring_clk   SS      port registers   102    134.8-137.5   136.9      2.6
+ring_clk   FF      registers        156    78.5-81.6     79.7       3.1
+ring_clk   FF      port registers   102    78.5-80.1     79.5       1.6
 =========  ======  ===============  =====  ============  =========  =========
 
-The largest port-register offset is 20.1 ps at SS and 17.6 ps at FF for
-``core_clk``, and 2.1 ps and 3.1 ps for ``ring_clk``. The SRAM lead comes
-out as 41.0 ps at SS and 24.7 ps at FF against the register mean. Between
-R19 and R29 the grid and the placement density changed (R25, R27), and the
-mean insertion of the registers at SS rose from 356.7 ps to 398.1 ps.
+The largest port-register offset is 12.8 ps at SS and 9.1 ps at FF for
+``core_clk``, and 2.0 ps and 1.2 ps for ``ring_clk``. The SRAM lead comes
+out as 35.3 ps at SS and 19.3 ps at FF against the register mean. Between
+R29 and R33 both macro bands turned their read data to the spine, which put
+the SRAM clock pins at the die edges, and the mean insertion of the
+registers at SS rose from 398.1 ps to 409.5 ps.
 
 5.3 Crossings
 -------------
@@ -333,7 +334,12 @@ the core edge. A slot is one 256x128 macro or two stacked 256x64 macros with
 mirrored so that both pin edges face a shared channel of 14.96 um, which
 holds the macros' port registers and hold buffers. Neighbouring pairs stand
 back to back 1 um apart, and both bands stop short of the west and east edges
-by the same strip. The table lists the bands at N = 3.
+by the same strip. Read data pins take the lower 37 um of an upright macro's
+pin edge, and address and control pins its top. The north band stands
+upright and the south band is flipped, so that both turn their read data to
+the spine, where each pipe's read multiplexer sits. Each band moves away
+from its core edge by the least amount, under one M4 pitch, that puts its
+pins on M4 tracks. The table lists the bands at N = 3.
 
 ============  ============================================================
 Region        Contents
@@ -369,6 +375,12 @@ placed. Each core scan chain is stitched up the west half of its slice of
 the core and down the east half, so its scan input and output stand under
 those halves. Spread along the whole edge, the ring pins had overflowed the
 routing tracks under the south band.
+
+After the clock tree the chains are stitched again, a leaf at a time. The
+leaves of each clock are cut into slices by x and walked in the same way,
+and the flops of a leaf follow one another, nearest first. A shift path
+then joins two flops of one leaf wherever it can, so that it pays no
+derate on a clock path that the two do not share.
 
 7 Power grid
 ============

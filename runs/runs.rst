@@ -28,6 +28,10 @@ Runs R21 to R24 measured the R10 layout and built no layout of their own. R25
 was judged by sign-off's power and drop checks alone, and R30 is the
 release run on the build of R29. R28 was stopped after
 detailed routing, and its bracketed figures are the route stage's own.
+R31 and R32 were series of trials, and their rows give the ECO stage's own
+figures of the trial that was kept (C and V1). From R31 on, hold is mended
+in the ECO alone. R34 is the release run on the build of R33, and R35 drew
+further DRC windows on that build.
 
 .. table:: Runs of the flow
 
@@ -65,4 +69,9 @@ detailed routing, and its bracketed figures are the route stage's own.
    R28  3     stopped          (-7.7)    (-7.7)    (+6.8)     5         --   --     R28
    R29  3     full sign-off    +22.4     0         +9.4       4         0    18606  R29
    R30  3     release run      +22.4     0         +9.4       4         0    18606  R30
+   R31  3     ECO (trials)     +34.9     0         -0.9       5         0    17482  R31
+   R32  3     ECO (trials)     +39.3     0         +2.3       0         0    17512  R32
+   R33  3     full sign-off    +46.7     0         +1.8       0         0    17512  R33
+   R34  3     release run      +46.7     0         +1.8       0         0    17512  R34
+   R35  3     DRC windows      --        --        --         --        --   --     R35
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
