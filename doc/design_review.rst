@@ -147,7 +147,7 @@ I13   low       The fast view gives ``cpl_ready`` 12.1 ps     A scratch timing s
                 less hold than sign-off (R29).                worst hold path at an endpoint whose own    5.1 ps offset of that
                                                               worst path starts elsewhere, so sign-off's  session at another flop
                                                               table never pairs them; there the view      is not explained
-                                                              reads 1.2 ps more than the session. The
+                                                              reads 1.2 ps more than the session. The     R33: 0.5 ps apart
                                                               difference lies in the comparison.
 ====  ========  ============================================  ==========================================  ==============================
 
@@ -172,7 +172,7 @@ A2    high      Hold was padded twice, to 8 ps after the      Hold is mended onc
                 tree and to 16 ps at global route, whose      extraction that sign-off reads, in two      cells in all, 17,512 um2 of
                 estimate drifted from sign-off by up to       rounds at 2 ps, on ends that miss only,     cells
                 11.2 ps. The repair also padded ends that     with the kit's delay cells.
-                met its margin.
+                met its margin.                               This replaces the scheme of I5 and I9.
 A3    medium    Overflow of 4 to 5 tracks with or without     Both bands turn their read data to the      R32 trials; R33: no overflow
                 the hold cells, in the south die-edge         spine, and the placer aims at 85% of        at global route or in the
                 strip, where pipe 2's read multiplexer        routing capacity.                           route stage's global route

@@ -28,7 +28,7 @@ had written ``runs/signoff.csv``, alone on the machine, from 12:22:55 to
 
 Under the release bars nothing is open. The record check compared the main
 figures with R29's ``runs/signoff.csv`` and passed all 23 items. Every other
-XX
+figure of the report equalled R29's, except the RTL simulation's run time.
 
 The project's own wire-delay row in the pending list is no sign-off item
 and did not enter the verdict; it stays open (README, Status).
