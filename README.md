@@ -27,14 +27,15 @@ between them. It is written by `make final`.
 Each release is built by `make signoff` from a clean checkout of its
 commit, so 1.0 stays buildable from `c101d5b`. R33 is `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of `a67f240` with an empty
-build folder, alone on the machine: 74.4 minutes of wall time, 6.8
-of them for the flow from synthesis to GDS. Its whole sign-off run said
-**SIGNOFF PASS**, 28 checks passed, none open, and wrote `runs/signoff.csv`. R34 is the `--release` run on
-the same build: **SIGNOFF PASS**, 29 checks passed, the record included.
-The commits after `a67f240` change documents, records, the wording of the
-pending list and `runs/signoff.csv` only. The test command, `make
-ci`, passed all three of its steps on a clean checkout of `a67f240` with
-an empty build folder and an empty `HOME`, in 22 minutes.
+build folder, alone on the machine: 74.4 minutes of wall time, 6.8 of them
+for the flow from synthesis to GDS. Its whole sign-off run said **SIGNOFF
+PASS**, 28 checks passed, none open, and wrote `runs/signoff.csv`. R34 is
+the `--release` run on the same build: **SIGNOFF PASS**, 29 checks passed,
+the record included. The commits after `a67f240` change documents,
+records, the wording of the pending list and `runs/signoff.csv` only. The
+test command, `make ci`, passed all three of its steps on clean checkouts
+of `a67f240` (22 minutes) and `5e4c632` (25 minutes), each with an empty
+build folder and an empty `HOME`.
 
 `make signoff` runs the project's own checks after the command, and its
 recipe ends with status 1 when one of them fails, as the wire-delay check
@@ -63,7 +64,7 @@ typical-only Liberty and are estimates.
 | Utilization | 63% | 62.2% placed, 64.0% routed | 62.2% placed, 62.8% routed | flow figures, `placement` |
 | SLVT share of cells | at most 25% | 8.2% (9,743 of 118,820 cells) | 8.6% (9,195 of 106,381 cells) | `make slvt` |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | `routing` |
-| DRC | clean | no violation in the 195 of 975 windows that the command drew | no violation in the 195 of 975 windows drawn | `drc` |
+| DRC | clean | no violation in the 195 of 975 windows that the command drew | no violation in the 195 windows drawn; 438 of 975 windows judged over four draws, all clean | `drc`, R35 |
 | LVS | clean | clean: metal and vias traced to every pin, no device extracted (the kit has no LVS deck) | clean, the same way | `lvs` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over, scan enable included (worst enable pin 0.238 ns at SS, at most 0.32) | no pin over (worst enable pin 0.258 ns at SS) | `electrical` |
 | Clock-pin slew at TT, port registers near the mean arrival | 60 ps, 5% of the period or 30 ps | 35.4 ps at TT; port registers within 20.0 ps of the mean at SS (at most 45.5 ps) | 30.7 ps; within 12.8 ps | `clocks` |
@@ -120,8 +121,8 @@ Open, none of them an item of the sign-off command:
   sign-off's extraction and leaves the spread. The row stands in
   `signoff/pending` as the project's own.
 - The sign-off command's DRC judges a sample of the die's windows on this
-  kit, 195 of 975 in each run. The other windows of the R33 layout have not
-  been judged.
+  kit, 195 of 975 in each run. With three more draws (R35), 438 windows of
+  the R33 layout have been judged, all clean; the other 537 have not.
 - The `rtl` check rests the 109 `stage6_tc_syndrome` registers of the
   three pipes on 20,000 random cycles. `make equiv` proves the final
   netlist equal to the RTL at every output and macro input with `scan_en`
