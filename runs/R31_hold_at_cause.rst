@@ -107,6 +107,10 @@ left every end at or above 8 ps.
    miss only, delay cells, one round
    ==================================================  ==========  =======  =========  ==============
 
+Trial C is trial D50 of R32, whose record gives its overflow by layer:
+5 tracks after the global-route stage's repair (M2 3, M3 1, M4 1) and 5 in
+the route stage (M2 2, M4 2, M6 1). The hold cells had not caused it.
+
 Trial C's ECO read -0.9 ps of hold on its own extraction after routing the
 new cells: the repair times the cells' new wires by estimate until they are
 routed. A second round on that extraction mends what is left. With 1 ps and
