@@ -17,10 +17,12 @@ MACRO_REGEX := ^($(subst $(eval) ,|,$(strip $(MACRO_NAMES))))$$
 
 include tools/flow.mk
 
+.DEFAULT_GOAL := all
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci-flow synth floorplan place cts grt route eco final views equiv hold-cells correlation check-margins \
+.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells correlation check-margins spares spares-bad \
         early check-feeds check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
@@ -29,7 +31,7 @@ RTL_FILES ?= $(filter-out $(foreach name,$(MACRO_NAMES),%/$(name).v), \
 
 CONSTRAINTS      := constraints/func.sdc constraints/shift.sdc
 COMMON_SCRIPTS   := flow/lib/common.tcl flow/$(BLOCK)/setup.tcl $(CONSTRAINTS) $(wildcard $(HOOKS)/*.tcl)
-FLOORPLAN_INPUTS := $(COMMON_SCRIPTS) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+FLOORPLAN_INPUTS := $(COMMON_SCRIPTS) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/spares.tcl \
                     flow/$(BLOCK)/floorplan.tcl
 PLACE_INPUTS     := $(COMMON_SCRIPTS) flow/lib/place.tcl flow/lib/scan.tcl
 CTS_INPUTS       := $(COMMON_SCRIPTS) flow/lib/cts.tcl flow/lib/scan.tcl flow/$(BLOCK)/clock.tcl
@@ -78,6 +80,8 @@ $(BUILD)/keys/final.key: $(BUILD)/eco/eco.def FORCE
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+
+all: final
 
 synth: $(BUILD)/synth/$(BLOCK).v
 floorplan: $(BUILD)/floorplan/floorplan.def
@@ -147,14 +151,19 @@ KIT_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/lef/$(name).lef)
 
-$(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def
+# $(call stream_gds,DEF,GDS)
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	    --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(abspath $(@D))
-	GDS_ALLOW_EMPTY='$(MACRO_REGEX)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$< \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
-	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	@grep -iE "error|warn" $(@D)/gds.log | head -5 || true
+	    --output $(dir $(2))klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(abspath $(dir $(2)))
+	GDS_ALLOW_EMPTY='$(MACRO_REGEX)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(1) \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(2) \
+	    -rd tech_file=$(dir $(2))klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(dir $(2))gds.log 2>&1 || { tail -20 $(dir $(2))gds.log; exit 1; }
+	@grep -iE "error|warn" $(dir $(2))gds.log | head -5 || true
+endef
+
+$(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def
+	$(call stream_gds,$<,$@)
 
 $(BUILD)/final/$(BLOCK).png: $(BUILD)/final/$(BLOCK).def
 	DEF=$< IMAGE=$@ IMAGE_WIDTH=480 openroad -gui -exit flow/lib/image.tcl > $(@D)/image.log 2>&1
@@ -237,7 +246,7 @@ compare-views-bad:
 # that signoff/pending does not list, then the
 # early sign-off and the floorplan check of the placed design, the bad case
 # that must fail that check, and the proof that the final netlist equals
-# the RTL
+# the RTL, and the spare groups' reach with the case that must fail it
 ci-flow:
 	@status=0; \
 	$(MAKE) route || status=1; \
@@ -263,6 +272,8 @@ ci-flow:
 	    echo "PASS the floorplan check failed tests/cases/floorplan_bad.def"; \
 	fi; \
 	$(MAKE) equiv || status=1; \
+	$(MAKE) spares || status=1; \
+	$(MAKE) spares-bad || status=1; \
 	exit $$status
 
 # The final netlist, with the ECO's cells, against the RTL
@@ -293,6 +304,28 @@ correlation: $(BUILD)/route/route.def
 # Endpoints that met their margin after the tree and fail at sign-off
 check-margins:
 	tclsh scripts/check_margins.tcl $(BUILD)/cts/reports $(SIGNOFF_TIMING)
+
+# Spare groups of a layout and their reach; SPARE_LIST=doc/spare_groups.rst
+# writes the list of them that integration keeps
+SPARE_LAYOUT ?= $(BUILD)/final/$(BLOCK).def
+SPARE_USED   ?=
+SPARE_LIST   ?=
+SPARE_RUN    ?=
+SPARE_LEFS   := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/lef/$(name).lef)
+spares: $(SPARE_LAYOUT)
+	python3 scripts/spare_groups.py $< --lef $(SPARE_LEFS) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	    $(if $(SPARE_LIST),--list $(SPARE_LIST) --run "$(SPARE_RUN)")
+
+# The same layout against a reach of 20 um, which it must fail
+spares-bad: $(SPARE_LAYOUT)
+	@if python3 scripts/spare_groups.py $< --lef $(SPARE_LEFS) --reach 20 > $(BUILD)/spares_bad.log 2>&1; then \
+	    echo "FAIL spares-bad: the reach check passed at 20 um"; exit 1; \
+	elif grep -q "^FAIL .* over 20.0 um" $(BUILD)/spares_bad.log; then \
+	    echo "PASS spares-bad: $$(grep '^FAIL' $(BUILD)/spares_bad.log)"; \
+	else \
+	    echo "FAIL spares-bad: the check failed for another reason, see $(BUILD)/spares_bad.log"; exit 1; \
+	fi
 
 early: $(BUILD)/place/place.def
 	signoff run signoff/$(BLOCK).toml --early $<

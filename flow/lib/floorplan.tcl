@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 read_kit
 read_verilog $::env(NETLIST)
@@ -15,6 +16,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 1
+insert_spares
 
 pdngen
 write_bump_feeds $stage_dir/bump_feeds.toml

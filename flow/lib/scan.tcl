@@ -243,7 +243,8 @@ proc scan_restitch {} {
         set changed 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || [dict exists $kept $inst]} continue
+            if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || [dict exists $kept $inst]
+                    || [$inst isDoNotTouch]} continue
             set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
             if {[llength $outputs] != 1} continue
             set net [[lindex $outputs 0] getNet]

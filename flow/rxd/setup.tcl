@@ -107,6 +107,39 @@ set scan_domains {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups for a later change of function in metal alone. Every input is
+# tied low and no output is loaded. The flop hangs on an ungated core_clk
+# leaf and joins the scan chains like any other.
+set spare_prefix  spare_
+set spare_clock   core_clk
+set spare_cells {
+    tie     TIELOx1_ASAP7_75t_R
+    nand2_0 NAND2x1_ASAP7_75t_R
+    nand2_1 NAND2x1_ASAP7_75t_R
+    nor2_0  NOR2x1_ASAP7_75t_R
+    nor2_1  NOR2x1_ASAP7_75t_R
+    inv_0   INVx1_ASAP7_75t_R
+    inv_1   INVx1_ASAP7_75t_R
+    buf     BUFx2_ASAP7_75t_R
+    delay   HB1xp67_ASAP7_75t_R
+    flop    SDFHx1_ASAP7_75t_R
+}
+
+# Every logic cell must have a group within 30 um. A lattice of 38 um
+# leaves no point of the core more than 27 um from a lattice point, the
+# half diagonal. Lattice points inside a macro move to row space within
+# 19 um, or are dropped, and groups are then added until every 2 um sample
+# of the row area lies within 27 um of a group centre. The 3 um left over
+# covers a group's own length and a cell's distance from its sample.
+set spare_pitch_um        38.0
+set spare_design_reach_um 27.0
+set spare_sample_um       2.0
+set spare_search_um       19.0
+
+# ----------------------------------------------------------------------------
 # Rows, taps, layers
 # ----------------------------------------------------------------------------
 
