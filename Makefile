@@ -168,9 +168,11 @@ $(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).def
 $(BUILD)/final/$(BLOCK).png: $(BUILD)/final/$(BLOCK).def
 	DEF=$< IMAGE=$@ IMAGE_WIDTH=480 openroad -gui -exit flow/lib/image.tcl > $(@D)/image.log 2>&1
 
-# Hand-off views of the routed block: GDS, abstract LEF and netlist, and at
-# each corner the timing view, the SPEF and the constraints of each mode
+# Hand-off views of the routed block in FINAL_DIR: GDS, abstract LEF and
+# netlist, and at each corner the timing view, the SPEF and the
+# constraints of each mode
 VIEWS        ?= $(BUILD)/views
+FINAL_DIR    ?= $(BUILD)/final
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
 
@@ -178,33 +180,33 @@ views: $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).lef \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib $(VIEWS)/$(BLOCK)_$(corner).spef \
            $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK)_$(mode)_$(corner).sdc))
 
-$(VIEWS)/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).gds
+$(VIEWS)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(BLOCK).v: $(BUILD)/final/$(BLOCK).def
+$(VIEWS)/$(BLOCK).v: $(FINAL_DIR)/$(BLOCK).def
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(BLOCK).v $@
+	cp $(FINAL_DIR)/$(BLOCK).v $@
 
 # The SPEF of both corners comes from one extraction in OpenROAD, as at
 # sign-off. Each corner then has a session of its own for its timing view
 # (the slow one also writes the LEF), and one for each mode's constraints.
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).spef)
 
-$(VIEW_SPEFS) &: $(BUILD)/final/$(BLOCK).def flow/lib/views.tcl flow/lib/extract.tcl flow/$(BLOCK)/setup.tcl
+$(VIEW_SPEFS) &: $(FINAL_DIR)/$(BLOCK).def flow/lib/views.tcl flow/lib/extract.tcl flow/$(BLOCK)/setup.tcl
 	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_STEP=parasitics \
+	STAGE_DIR=$(@D) FINAL=$(FINAL_DIR) VIEW_STEP=parasitics \
 	    openroad -exit flow/lib/views.tcl > $(@D)/parasitics.log 2>&1 || { tail -20 $(@D)/parasitics.log; exit 1; }
 
 $(VIEWS)/$(BLOCK)_%.lib: $(VIEWS)/$(BLOCK)_%.spef constraints/func.sdc
-	STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_STEP=model VIEW_CORNER=$* \
+	STAGE_DIR=$(@D) FINAL=$(FINAL_DIR) VIEW_STEP=model VIEW_CORNER=$* \
 	    $(call lay_out,views) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 $(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK)_slow.lib ;
 
 $(VIEWS)/$(BLOCK)_func_%.sdc $(VIEWS)/$(BLOCK)_shift_%.sdc: $(VIEWS)/$(BLOCK)_%.spef $(CONSTRAINTS)
 	for mode in $(VIEW_MODES); do \
-	    STAGE_DIR=$(@D) FINAL=$(BUILD)/final VIEW_STEP=constraints VIEW_CORNER=$* VIEW_MODE=$$mode \
+	    STAGE_DIR=$(@D) FINAL=$(FINAL_DIR) VIEW_STEP=constraints VIEW_CORNER=$* VIEW_MODE=$$mode \
 	        $(call lay_out,views) > $(@D)/$${mode}_$*.log 2>&1 || { tail -20 $(@D)/$${mode}_$*.log; exit 1; }; \
 	done
 

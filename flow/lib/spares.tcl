@@ -116,7 +116,7 @@ proc place_group {index x y search occupied_name} {
     set row_y [[$row getBBox] yMin]
 
     set name  [format "%s%03d" $::spare_prefix $index]
-    set tie   [odb::dbNet_create $block ${name}_tie]
+    set tie   [odb::dbNet_create $block ${name}_low]
     set clock [[$block findBTerm $::spare_clock] getNet]
     set enable [[$block findBTerm $::scan_enable] getNet]
     set start $at
