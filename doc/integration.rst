@@ -183,3 +183,68 @@ of its own wires on M1 to M9 except to reach its pins and the M9 straps.
   were not compared.
 - Every figure that rests on the SRAMs' views, including power and drop, is
   an estimate. The items that remain open stand in the README.
+
+11 Register change in release 1.2
+=================================
+
+Release 1.2 adds the uncorrectable-error alarm in bit 1 of ``ECC_ALARM``
+(0x21). Every other register, address, reset value and bit keeps its meaning.
+``ID`` reads the same in both releases and does not tell them apart. The
+table compares what software sees in the register.
+
+====  ============================  =============================================
+Bit   Release 1.1                   Release 1.2
+====  ============================  =============================================
+0     correctable-error alarm       unchanged
+1     reads 0, writes ignored       uncorrectable-error alarm, set when
+                                    ``ECC_UNCORRECTED`` counts an error, cleared
+                                    by writing 1
+31:2  read 0                        read 0
+====  ============================  =============================================
+
+Software that clears bit 0 by writing 1 to it alone is unaffected. Software
+that writes all ones to clear the register now clears bit 1 as well, and
+should write only the bit that it has handled. A driver that reads bit 1 on
+release 1.1 always finds it clear, and must there poll ``ECC_UNCORRECTED`` to
+see uncorrectable errors. The exact rules, and the case of a clear in the
+cycle of an error, stand in the Interface, section 10.4.
+
+12 Spare cells
+==============
+
+From release 1.2 on, the layout holds 83 groups of spare cells for later
+changes of function in metal alone. Each group stands in one row, its
+cells side by side, and is placed fixed before the logic. Every logic cell
+lies within 24.3 um of a group centre, and 95% of them within 20.1 um (run
+R36). The groups and their centres are listed in the Spare Cell Groups
+document, which ``make spares SPARE_LIST=doc/spare_groups.rst`` writes from
+a layout, marking the cells that a patch uses.
+
+Each group holds the cells below, named ``spare_NNN_ROLE`` after the group
+number and the role.
+
+==========  ========================  ================================================
+Role        Cell                      Connections in the base
+==========  ========================  ================================================
+tie         TIELOx1_ASAP7_75t_R       drives net ``spare_NNN_low``
+nand2_0/1   NAND2x1_ASAP7_75t_R       both inputs on ``spare_NNN_low``, output free
+nor2_0/1    NOR2x1_ASAP7_75t_R        both inputs on ``spare_NNN_low``, output free
+inv_0/1     INVx1_ASAP7_75t_R         input on ``spare_NNN_low``, output free
+buf         BUFx2_ASAP7_75t_R         input on ``spare_NNN_low``, output free
+delay       HB1xp67_ASAP7_75t_R       input on ``spare_NNN_low``, output free
+flop        SDFHx1_ASAP7_75t_R        D on ``spare_NNN_low``, clock on an ungated
+                                      ``core_clk`` leaf, SI and SE in a scan chain
+==========  ========================  ================================================
+
+The flop has no reset, so a register built from it takes a synchronous
+reset from the gates. Its output QN drives the next scan input of its
+chain, and a change may load it further. The ring registers lie within
+16.7 um of a group, so no group stands in the ``ring_clk`` domain.
+
+A change is written as a patch file in ``eco/``, one connection a line:
+``break INSTANCE PIN`` takes a pin off its net, and ``make INSTANCE PIN NET``
+puts it on a net, which is created if it is new. The patch stage lifts the
+repair guard from the spare cells that it touches, routes the changed nets
+again on the routed base and leaves every cell in place. ``make
+metal-only`` then holds the result to the base. Release 1.2 uses cells of
+groups 004, 005, 015 and 016.

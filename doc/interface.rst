@@ -553,12 +553,11 @@ status busy.
 All registers are 32 bits wide. Counters wrap, and a write loads the written
 value, so events in the cycle of the write are lost. Headers are counted when
 their result or defer leaves, and completion slots when their beat is taken,
-and each count reaches its register within 4 ``core_clk`` cycles.
-``ECC_ALARM`` sets when counted errors carry ``ECC_CORRECTED`` from below
-``ECC_THRESHOLD`` to or above it. Writing the count or the threshold never
-sets it, and a set wins over a clear in the same cycle. The two ``STATUS``
-bits are synchronised apart, so a read during a change of state can show a
-combination that the core never had.
+and each count reaches its register within 4 ``core_clk`` cycles. A write of
+a core register takes effect in one ``core_clk`` cycle, whose distance from
+the request depends on the phase of the two clocks and not on the address.
+The two ``STATUS`` bits are synchronised apart, so a read during a change of
+state can show a combination that the core never had.
 
 =======  ======================  ======  ======  ============================================
 Address  Name                    Domain  Access  Function
@@ -572,8 +571,7 @@ Address  Name                    Domain  Access  Function
 0x14     ``ECC_UNCORRECTED``     core    RW      uncorrectable errors, all stores
 0x15     ``UPD_APPLIED``         core    RW      updates given a slot
 0x20     ``ECC_THRESHOLD``       core    RW      correctable-error alarm level, reset 0xFFFF_FFFF
-0x21     ``ECC_ALARM``           core    RW      bit 0 set when ECC_CORRECTED reaches
-                                                 ECC_THRESHOLD, cleared by writing 1
+0x21     ``ECC_ALARM``           core    RW      error alarms (section 10.4)
 0x22     ``ECC_INJECT``          core    RW      error injection (section 10.3)
 =======  ======================  ======  ======  ============================================
 
@@ -595,3 +593,30 @@ sees it without the error.
 Errors are counted as section 8.5 states. A correctable error is corrected
 in the header's use of the word, and the word is corrected in the macro by
 the next write of it.
+
+10.4 Error alarms
+-----------------
+
+``ECC_ALARM`` holds one alarm bit for each kind of error. Each bit is set by
+the block and cleared by a write of 1 to it, and a write leaves every bit to
+which it writes 0 unchanged. The bits are listed below.
+
+====  =============  =============================================================
+Bit   Alarm          Set by
+====  =============  =============================================================
+0     correctable    counted errors that carry ``ECC_CORRECTED`` from below
+                     ``ECC_THRESHOLD`` to or above it
+1     uncorrectable  an error counted by ``ECC_UNCORRECTED``, from any store, in the
+                     ``core_clk`` cycle in which it is counted
+31:2  reserved
+====  =============  =============================================================
+
+Bit 1 exists from release 1.2 on. In release 1.1 it reads 0 and a write to it
+has no effect.
+
+When a set and a clear of one bit fall in the same cycle, the set wins and
+the bit reads 1. A write of ``ECC_CORRECTED`` or ``ECC_THRESHOLD`` never sets
+bit 0. A write of ``ECC_UNCORRECTED`` drops the errors of its own cycle from
+the count, as every counter write does, so these errors do not set bit 1, and
+the write itself never sets it. A core reset clears both bits, and a ring
+reset leaves them unchanged.

@@ -461,3 +461,37 @@ more than two live headers, a full write buffer, which a buffer of 3 entries
 cannot reach, and everything after stage 8. Each model runs in under five
 minutes. Every counterexample that the models found is replayed as a
 testbench case.
+
+10 Error alarms
+===============
+
+The register map stands in the Interface, section 10. ``ECC_ALARM`` (0x21)
+holds two alarm bits in ``rxd_regs``, each a register on ``core_clk`` with a
+synchronous reset. Bit 0 is the correctable-error alarm against
+``ECC_THRESHOLD``. Bit 1, the uncorrectable-error alarm, exists from release
+1.2 on. It is added to the 1.1 layout in metal alone, from spare cells, so
+its logic is kept to one register and a few gates. In release 1.1 the bit
+reads 0 and a write to it has no effect.
+
+Bit 1 takes the event and load terms of the ``ECC_UNCORRECTED`` counter. The
+event term is the number of uncorrectable errors of the cycle from all
+stores, as registered at the counter's input. The load term is a write of
+``ECC_UNCORRECTED``, and the counter takes no event in a cycle in which it
+loads. The table gives the next value of the bit. The first row that applies
+is taken.
+
+====  =====================================================  ==========
+Row   Condition in the cycle                                 Next value
+====  =====================================================  ==========
+1     core reset                                             0
+2     one or more uncorrectable errors, with no load of      1
+      ``ECC_UNCORRECTED``
+3     a write of ``ECC_ALARM`` with data bit 1 set           0
+4     any other                                              unchanged
+====  =====================================================  ==========
+
+The bit is therefore set in every cycle in which ``ECC_UNCORRECTED`` counts
+an error, and in no other. A set wins over a clear in the same cycle, and a
+write of ``ECC_UNCORRECTED`` drops the errors of its cycle and does not set
+the bit. A write of ``ECC_ALARM`` clears bit 1 only when its data bit 1 is
+set, and bit 0 only when its data bit 0 is set.
