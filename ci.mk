@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 # Every step runs whatever the others give, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
-	for step in ci-bench ci-flow checks; do \
+	for step in ci-bench ci-flow checks ci-release; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \

@@ -217,8 +217,8 @@ changes of function in metal alone. Each group stands in one row, its
 cells side by side, and is placed fixed before the logic. Every logic cell
 lies within 24.3 um of a group centre, and 95% of them within 20.1 um (run
 R36). The groups and their centres are listed in the Spare Cell Groups
-document, which ``make spares SPARE_LIST=doc/spare_groups.rst`` writes from
-a layout, marking the cells that a patch uses.
+document, which ``make spare-list`` writes from the release layout,
+marking the cells that its patch uses.
 
 Each group holds the cells below, named ``spare_NNN_ROLE`` after the group
 number and the role.
