@@ -338,7 +338,7 @@ check-floorplan: $(CHECK_DEF)
 
 # The feed points of the sign-off configuration against those that the
 # floorplan's grid puts under the bumps
-FEEDS_CONFIG ?= signoff/$(BLOCK).toml
+FEEDS_CONFIG ?= signoff/$(BLOCK).common.toml
 check-feeds: $(BUILD)/floorplan/floorplan.def
 	python3 scripts/check_feeds.py $(BUILD)/floorplan/bump_feeds.toml $(FEEDS_CONFIG)
 
