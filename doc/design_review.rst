@@ -188,7 +188,58 @@ A5    low       Input-port registers take most of the hold    Listed. The port b
                 the late one.
 ====  ========  ============================================  ==========================================  ==============================
 
-5 Model counterexamples
+5 Metal-change review
+=====================
+
+Release 1.2 asked for a change of function in metal alone on a base with
+spare cells. The findings below came from the review of the 1.1 layout and
+from building the base and the change. Each was settled or listed by the
+run named beside it.
+
+====  ========  ============================================  ==========================================  ==============================
+Id    Severity  Failing case                                  Outcome                                     Run
+====  ========  ============================================  ==========================================  ==============================
+E1    high      The 1.1 layout held no spare cells, so any    83 groups of ten cells placed fixed on a    R36: every logic cell within
+                change of function needed every mask again.   38 um lattice before the logic, each with   24.3 um of a group, 95% within
+                                                              a scan flop on core_clk; 81.1 um2.          20.1 um
+E2    high      A net named like an instance stops the        The tie nets are named ``spare_NNN_low``.   R36 ``structure``, ``equiv``
+                sign-off's netlist reader: the first base
+                named each group's tie net as its tie cell.
+E3    medium    Hold at sign-off was +1.8 ps at FF against    Three SRAM write-data ends, which the       R33 data; R36 and R38 lists
+                the ECO's hold margin of 2 ps (R33).          ECO's first round read at +2.3 to +2.5 ps
+                                                              on sign-off's extraction. The 0.5 ps lies
+                                                              in the timers, at the macro clock's last
+                                                              buffer. The margin covers the timers'
+                                                              difference of at most 0.7 ps; the second
+                                                              round times the layout tool's extraction
+                                                              and guards less (Flow Notes, 3.3).
+E4    medium    The layer values' C is scaled by 0.90 on a    The layout tool's extractor reads a         R33 data; Flow Notes, 3.3
+                fit to the layout tool's extraction, which    median 6.0% more C than sign-off's by its
+                reads about 6% over sign-off's.               model, not by a setting: grid 1.6, cells
+                                                              0.8, vias 1.0, wire ends 0.3 and bare
+                                                              wires 1.5 points. A refit to sign-off's
+                                                              extraction is given; the frozen base keeps
+                                                              the scale.
+E5    medium    A set of the alarm in the cycle of a clear    The testbench steps the header's delay      ``test=ecc`` on the release
+                can only be hit at the ports if a ring        until the counter write and the error
+                write lands in a known core cycle.            meet, and asks the model for each outcome.
+E6    high      Repair keeps the synthesized names of nets    The patch takes the core reset through a    R37: sign-off's ``equiv``
+                whose logic it rebuilds. The first patch      spare inverter. The base nets that it       passes on the release, and
+                took ``_029761_``, the reset in synthesis,    takes were checked against their            ``make equiv-release`` says
+                which in the final base is its complement:    function in the final base.                 EQUIVALENT
+                sign-off's ``equiv`` failed ``read_data[1]``
+                and the project's proof refused.
+E7    medium    The project's equivalence proof pairs         ``eco/uncorrected_alarm.map`` names the     R37
+                registers through synthesis names, and a      spare as the register in a copy of the
+                metal-only change cannot rename the spare     netlist for the proof. A wrong pairing
+                flop: without a map the proof stopped         fails it.
+                unpaired, INCONCLUSIVE.
+E8    low       In the base, the global-route repair sized    Kept: 17,723.8 um2 of cells and 12.4%       R36
+                11,608 cells in its first step, which R33's   SLVT, within 17,900 um2 and 25%.
+                repair had taken back, for +33 ps of setup.
+====  ========  ============================================  ==========================================  ==============================
+
+6 Model counterexamples
 =======================
 
 The Murphi models found one fault in the specification as first written

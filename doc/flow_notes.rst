@@ -32,14 +32,39 @@ writes besides its database, DEF and figures.
 Target     Library script           Reads from the block                              Also writes
 =========  =======================  ================================================  ==============================================================
 synth      script in ``tools/``     setup: top, PIPES, Liberty, barred and tie cells  netlist, stage hints, register record, reports
-floorplan  floorplan.tcl, scan.tcl  floorplan.tcl, and setup: taps, scan twins        ``bump_feeds.toml``, scan flops swapped in
+floorplan  floorplan.tcl, scan.tcl  floorplan.tcl, and setup: taps, scan twins,       ``bump_feeds.toml``, scan flops swapped in, spare groups placed
+           spares.tcl               spare cells and their lattice
 place      place.tcl, scan.tcl      setup: density, wire length, tie cells, chains    scan chains, stitched by location
 cts        cts.tcl, scan.tcl        clock.tcl, setup: margins, scan-enable margin     chains stitched again by leaf, ``skew.rpt``, endpoint slack
 grt        grt.tcl                  setup: layer adjustments, margins                 congestion before and after repair
 route      route.tcl                setup: layers, fill cells                         netlist, SPEF, ``drc.rpt``, supply, unrouted and marker counts
 eco        eco.tcl, extract.tcl     eco.tcl, setup: ECO margins, hold cells           sign-off's extraction of the route
 final      final.tcl                setup: fill and physical cells                    DEF, netlist, SDC, SPEF, antennas, GDS, picture
+release    patch.tcl                the patch file in ``eco/``                        ``build/flow/release/``: DEF, netlist, SDC, SPEF, GDS, picture,
+                                                                                      the patch log and the changed nets' timing
 =========  =======================  ================================================  ==============================================================
+
+1.1 Base and release layouts
+----------------------------
+
+The stages up to final build the base layout, which holds the spare cell
+groups. Release 1.2 is the base with a change of function in metal alone.
+Its stage loads the final database and applies the patch file
+``eco/uncorrected_alarm.eco``, in which each line breaks a pin off its net
+or makes a pin on a net. It makes the global route again, destroys the
+wires of every net whose pins changed, routes those nets in detail and
+writes ``build/flow/release/``. No cell is placed, moved, resized or
+removed, and fill stays in place. The RTL and testbench of the release are
+the base's with ``eco/uncorrected_alarm.patch`` applied to a copy in
+``build/release_src/``, which ``make release-source`` writes with a design
+description that names the copy. ``make release-synth`` synthesizes that
+copy for the release's equivalence proofs.
+
+``make`` builds both layouts. The base's inputs are those of its own commit,
+so its DEF is the same byte for byte, and the release is rebuilt from it by
+the patch. The release has its own sign-off configuration,
+``signoff/rxd_1v2.toml``, which shares everything but the design, the files
+and the ``[frozen]`` table with the base's.
 
 No block other than ``rxd`` has been built with the library, so ``make``
 with another ``BLOCK`` has not been run.
@@ -175,7 +200,7 @@ cts_hold_margin_ps           8     no repair after the tree; ends with this much
 route_setup_margin_ps        5     the detailed route lost 2.9 ps (R08)
 scan_enable_slew_margin_pct  20    0.467 ns at sign-off where placement estimated under 0.32 ns (R09)
 eco_setup_margin_ps          5     the route read -1.8 ps on a path that global route had at +32.4 ps (R11)
-eco_hold_margin_ps           2     sign-off read 0.8 ps below the second round at 1 ps (R32)
+eco_hold_margin_ps           2     timers differ by up to 0.7 ps on sign-off's extraction (R33, round 1)
 ===========================  ====  ========================================================================
 
 3.2 Wire values
@@ -221,6 +246,76 @@ therefore scales the layer values' C by ``estimate_c_scale``, the median
 ratio of sign-off's extracted C to the estimate on nets over 50 um (0.90 on
 the R32 trial layout), which holds global route's WNS to sign-off's.
 
+3.3 Two extractions
+-------------------
+
+``flow/lib/extract.tcl`` extracts in OpenROAD exactly as sign-off's
+parasitics check does. On the R33 final layout its SPEF equals sign-off's
+byte for byte apart from the date line. The route, ECO and final stages
+and ``scripts/fit_rc.tcl`` use the layout tool's own extractor, which reads
+the same rules file with an engine of its own, so the layer values were
+fitted to that extractor and not to sign-off's. On the 10,869 nets of 50 um
+and more of the R33 final layout, the layout tool reads a median 6.0% more
+capacitance than sign-off (P10 0.994, P90 1.113) and 1.0% less resistance,
+and keeps less of it as coupling (59.7 pF coupled and 86.4 pF to ground,
+against 76.0 pF and 62.7 pF).
+
+No option of the extractor closes the gap. A coupling threshold, the
+coupling model, a context depth of 8, LEF resistances and the older engine
+versions leave the median at 1.060 to 1.061, and a context depth of 2 at
+1.049. The gap lies in the two extraction models. It was split by
+extracting the R33 layout in both with one kind of shape taken out at a
+time, in the order of the table below. The parts depend on that order, and
+the wire-end part is an estimate from a pattern of short wires, on which the
+layout tool adds 0.5 to 4.1 aF at each wire end.
+
+.. table:: Layout tool's capacitance over sign-off's, R33 final layout, nets of 50 um and more
+
+   ========================================  =========  ======  ==========
+   Layout                                    All nets   Median  Part (sum)
+   ========================================  =========  ======  ==========
+   As routed                                 +5.25%     1.060   --
+   Power grid shapes taken out               +3.64%     1.043   1.6 points
+   and standard cells taken out              +2.86%     1.036   0.8 points
+   and vias taken out                        +1.84%     1.027   1.0 points
+   and wire ends taken out (estimate)        +1.5%      1.023   0.3 points
+   ========================================  =========  ======  ==========
+
+The last 1.5 points lie on bare wires and depend on the layer: 5.4% more on
+M3, 2.3% and 2.9% more on M4 and M5, and 1.8% and 2.8% less on M6 and M7.
+M2 alone could not be compared, since OpenROAD's extractor stopped on it.
+
+A fit to sign-off's extraction in one step, ``fit_rc.tcl`` reading the SPEF
+that ``extract.tcl`` wrote of the R33 route, gives the C values below, with
+R within 0.1% of the setup file's. On the R33 global route the median of
+estimated over sign-off's C on nets over 50 um is then 1.035 with no scale,
+against 1.108 for the setup file's values with no scale and 0.997 with the
+scale of 0.90. The refit would take 7 of the 11 points, and the other 3.5
+lie in the estimate's own pin and via loads (R32). The base of release 1.2
+keeps the setup file's values and the scale, since its layout is frozen.
+
+.. table:: Layer C fitted to each extraction, fF/um
+
+   =====  ===================  ====================  =====================
+   Layer  Setup file (R10,     Refit to sign-off's   Refit to layout tool
+          layout tool)         extraction (R33)      (R33)
+   =====  ===================  ====================  =====================
+   M2     0.2606               0.2181                0.2612
+   M3     0.1585               0.1327                0.1495
+   M4     0.1950               0.1914                0.2026
+   M5     0.1662               0.1438                0.1583
+   M6     0.1619               0.1588                0.1634
+   M7     0.1426               0.1583                0.1532
+   =====  ===================  ====================  =====================
+
+The hold ECO's first round times the route on the SPEF of ``extract.tcl``,
+so its 2 ps margin covers only the difference of the two timers, at most
+0.7 ps over the 1,223 ends within 10 ps of their hold on R33. Its second
+round times the layout tool's extraction of the first round's layout, which
+read up to 6.1 ps more hold than sign-off at macro pins, so that round
+guards less than its margin suggests. ``scripts/hold_ends.py`` lists the
+ends under a margin at sign-off.
+
 4 Make targets
 ==============
 
@@ -242,8 +337,16 @@ check-feeds      the sign-off configuration's feed points against those that the
 check-floorplan  outline, utilisation, macro channels and keep-outs, pin sides, layers and chains
 image            a picture of any stage's DEF, named by ``IMAGE_DEF``
 checks           four-state run after reset, scan shift and SLVT share, each with its bad case
-ci               bench, coverage and mutants, the flow through the ECO with its checks and equivalence, then the checks
+ci               bench, coverage and mutants, the flow through the ECO with its checks and equivalence, the checks, then the release
 signoff          every stage from scratch, the whole sign-off run, then the project's checks and the views
+spares           the spare groups' reach from every logic cell, and with ``SPARE_LIST`` their list; spares-bad must fail it
+release          the release layout from the final base by the patch, with its GDS and picture
+release-source   the RTL and testbench with the source patch, in ``build/release_src/``
+release-synth    synthesis of the release's RTL
+equiv-release    proves the release netlist equal to the release's RTL
+metal-only       the release against the base: cells, base layers by XOR, and the nets and wire changed by layer
+metal-only-bad   the metal-only check on a moved cell, a changed master and a moved GDS instance, each of which it must fail
+signoff-release  the base and the release from scratch, the release's whole sign-off run, its checks and views
 ===============  ======================================================================================================
 
 5 What belongs to rxd
@@ -268,6 +371,7 @@ Upper straps     floorplan  three 2 um M8 and M9 straps a rail in 50 um, clear o
 Clock trunk      clock      two BUFx12 from the core_clk pin up that channel to mid-spine, where the tree is rooted
 SRAM clock lead  clock      SRAM clock pins built 40 ps ahead of the registers (R11)
 ECO              eco        one round of setup and then hold repair
+Spare cells      setup      ten cells a group on a 38 um lattice, every logic cell within 27 um of a centre
 Chains           setup      15 core_clk chains and one ring_clk chain
 Measured values  setup      layer adjustments, wire values and margins (section 3)
 ===============  =========  =======================================================================================
