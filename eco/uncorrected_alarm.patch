@@ -57,7 +57,7 @@ index e741842..501c9fc 100644
              default:             selected = 32'd0;
          endcase
 diff --git a/tb/rxd_bench.sv b/tb/rxd_bench.sv
-index 1262f8c..d24dde0 100644
+index 1262f8c..a7f123d 100644
 --- a/tb/rxd_bench.sv
 +++ b/tb/rxd_bench.sv
 @@ -32,6 +32,9 @@ package rxd_bench_pkg;
@@ -166,7 +166,7 @@ index 1262f8c..d24dde0 100644
        check_counters();
        need(model.stat_err_results, 4, "error result");
        need(model.stat_err_completions, 2, "error completion");
-@@ -3007,6 +3032,115 @@ package rxd_bench_pkg;
+@@ -3007,6 +3032,119 @@ package rxd_bench_pkg;
        passed($sformatf("correctable message word on both lanes, every bank, middle and last (%0d rounds)", round));
      endtask
  
@@ -174,14 +174,18 @@ index 1262f8c..d24dde0 100644
 +    // Register writes against a counted uncorrectable error
 +    // ========================================================================
 +
-+    // A ring cycle whose falling edge lies 0.35 to 0.65 ns after that of
-+    // core_clk, clear of every edge of both clocks. A write sent in such a
-+    // cycle reaches the core registers the same number of core cycles later
-+    // every time, whatever its address.
++    // A ring cycle whose falling edge lies 0.45 to 0.50 ns after that of
++    // core_clk. A write sent in such a cycle reaches the core registers the
++    // same number of core cycles later every time, whatever its address.
++    // The window is this narrow because the request crosses into core_clk
++    // some ring cycles later, and each ring cycle moves the phase by 0.728 ns
++    // of the 0.909 ns core period: a window of 0.3 ns came to straddle a
++    // core_clk edge there, and the write then landed one cycle apart from
++    // one step to the next.
 +    task phase_tick();
 +      do
 +        @(ring_tick);
-+      while (ring_ns - now_ns < 0.35 || ring_ns - now_ns >= 0.65);
++      while (ring_ns - now_ns < 0.45 || ring_ns - now_ns >= 0.50);
 +    endtask
 +
 +    // A write sent in a phase_tick and a header to the uncorrectable QP q
@@ -282,7 +286,7 @@ index 1262f8c..d24dde0 100644
      // ========================================================================
      // Core reset alone
      // ========================================================================
-@@ -3098,6 +3232,9 @@ package rxd_bench_pkg;
+@@ -3098,6 +3236,9 @@ package rxd_bench_pkg;
        ring_write(8'h20, 32'h0000_1234);
        ring_check(8'h20, "ECC_THRESHOLD");
        reset_cases();
@@ -292,7 +296,7 @@ index 1262f8c..d24dde0 100644
  
        traffic_on(256);
        cpl_mode = CPL_RANDOM;
-@@ -3156,6 +3293,7 @@ package rxd_bench_pkg;
+@@ -3156,6 +3297,7 @@ package rxd_bench_pkg;
        ring_check(8'h10, "HDR_ACCEPTED");
        ring_check(8'h12, "CPL_SENT");
        ring_check(8'h20, "ECC_THRESHOLD");
