@@ -205,7 +205,7 @@ E1    high      The 1.1 layout held no spare cells, so any    83 groups of ten c
 E2    high      A net named like an instance stops the        The tie nets are named ``spare_NNN_low``.   R36 ``structure``, ``equiv``
                 sign-off's netlist reader: the first base
                 named each group's tie net as its tie cell.
-E3    medium    Hold at sign-off was +1.8 ps at FF against    Three SRAM write-data ends, which the       R33 data; R36 and R38 lists
+E3    medium    Hold at sign-off was +1.8 ps at FF against    Three SRAM write-data ends, which the       R33 data; R36 and R39 lists
                 the ECO's hold margin of 2 ps (R33).          ECO's first round read at +2.3 to +2.5 ps
                                                               on sign-off's extraction. The 0.5 ps lies
                                                               in the timers, at the macro clock's last
@@ -220,9 +220,12 @@ E4    medium    The layer values' C is scaled by 0.90 on a    The layout tool's 
                                                               wires 1.5 points. A refit to sign-off's
                                                               extraction is given; the frozen base keeps
                                                               the scale.
-E5    medium    A set of the alarm in the cycle of a clear    The testbench steps the header's delay      ``test=ecc`` on the release
-                can only be hit at the ports if a ring        until the counter write and the error
-                write lands in a known core cycle.            meet, and asks the model for each outcome.
+E5    medium    A set of the alarm in the cycle of a clear    The testbench sends its writes in a 50 ps   R38 (gate-level runs failed
+                can only be hit at the ports if a ring        phase window and steps the header's delay   at 0.3 ns); R39
+                write lands in a known core cycle. A window   until the counter write and the error
+                of 0.3 ns straddled a core_clk edge after     meet; the model decides each outcome. It
+                the crossing, and the write moved a cycle     passed 24 of 24 seeds.
+                between steps.
 E6    high      Repair keeps the synthesized names of nets    The patch takes the core reset through a    R37: sign-off's ``equiv``
                 whose logic it rebuilds. The first patch      spare inverter. The base nets that it       passes on the release, and
                 took ``_029761_``, the reset in synthesis,    takes were checked against their            ``make equiv-release`` says

@@ -152,4 +152,4 @@ then ended in about a minute:
 ==================
 
 The whole sign-off of the release, with ``rtl``, the bench on netlists,
-scan shift and DRC, is R38. The release's timing at sign-off is R38's.
+scan shift and DRC, is R39 (R38 was stopped on a testbench fault). The release's timing at sign-off is R39's.

@@ -31,7 +31,11 @@ detailed routing, and its bracketed figures are the route stage's own.
 R31 and R32 were series of trials, and their rows give the ECO stage's own
 figures of the trial that was kept (C and V1). From R31 on, hold is mended
 in the ECO alone. R34 is the release run on the build of R33, and R35 drew
-further DRC windows on that build.
+further DRC windows on that build. R36 is the base of release 1.2, with
+spare cells, and R37 the metal-only patch of release 1.2 on it, whose row
+gives the patch stage's own figures. R38, the first sign-off of release
+1.2, was stopped on a testbench fault, and R39 and R40 are its sign-off
+runs. R41 drew further DRC windows on the release layout.
 
 .. table:: Runs of the flow
 
@@ -74,4 +78,6 @@ further DRC windows on that build.
    R33  3     full sign-off    +46.7     0         +1.8       0         0    17512  R33
    R34  3     release run      +46.7     0         +1.8       0         0    17512  R34
    R35  3     DRC windows      --        --        --         --        --   --     R35
+   R36  3     full sign-off    +67.4     0         +1.5       0         0    17724  R36
+   R37  3     metal patch      +72.1     0         +2.2       --        0    17724  R37
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
