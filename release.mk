@@ -153,14 +153,15 @@ RELEASE_OUT   ?= build/signoff_release
 RELEASE_VIEWS ?= $(BUILD)/views_release
 
 signoff-release:
-	rm -rf $(BUILD) $(RELEASE_SRC) build/checks_release build/clock_figures_release
+	rm -rf $(BUILD) $(RELEASE_SRC) build/checks_release build/checks_release_rtl build/clock_figures_release
 	$(MAKE) release release-synth
 	signoff run $(RELEASE_CONFIG) --out $(RELEASE_OUT) $(SIGNOFF_FLAGS); \
 	status=$$?; \
 	$(MAKE) metal-only || status=1; \
 	$(MAKE) metal-only-bad || status=1; \
 	$(MAKE) equiv-release || status=1; \
-	$(MAKE) checks FINAL_LAYOUT=$(RELEASE)/$(BLOCK).def CHECKS=build/checks_release DESIGN_RTL="$(RELEASE_RTL)" || status=1; \
+	$(MAKE) checks FINAL_LAYOUT=$(RELEASE)/$(BLOCK).def CHECKS=build/checks_release || status=1; \
+	$(MAKE) four-state DESIGN_RTL="$(RELEASE_RTL)" CHECKS=build/checks_release_rtl || status=1; \
 	$(MAKE) spares SPARE_LAYOUT=$(RELEASE)/$(BLOCK).def SPARE_USED=$(PATCH_FILE) || status=1; \
 	$(MAKE) correlation SIGNOFF_TIMING=$(RELEASE_OUT) || status=1; \
 	$(MAKE) check-margins SIGNOFF_TIMING=$(RELEASE_OUT) || status=1; \
