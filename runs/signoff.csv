@@ -20,3 +20,25 @@ rxd,synth_cells,90496
 rxd,throughput_ratio,1.0002
 rxd,timed_endpoints,103830
 rxd,wire_length_um,1.61915e+06
+rxd_1v2,base_cells_changed,0
+rxd_1v2,bench_cycles,51268
+rxd_1v2,bench_headers_per_kcycle,1667
+rxd_1v2,bench_latency_cycles,12
+rxd_1v2,bench_pipes,3
+rxd_1v2,bench_workload_end_ns,46102
+rxd_1v2,bench_workload_start_ns,42455
+rxd_1v2,cell_area_um2,17723.8
+rxd_1v2,core_area_um2,91149
+rxd_1v2,core_aspect,1.6
+rxd_1v2,die_area_um2,93848.5
+rxd_1v2,excepted_endpoints,316
+rxd_1v2,exceptions,14
+rxd_1v2,hold_slack_ns,0.001535
+rxd_1v2,max_delays_ns,0.909
+rxd_1v2,period_ns,0.909
+rxd_1v2,power_mw,217.424
+rxd_1v2,setup_slack_ns,0.067022
+rxd_1v2,synth_cells,90981
+rxd_1v2,throughput_ratio,1.0002
+rxd_1v2,timed_endpoints,103832
+rxd_1v2,wire_length_um,1.61943e+06
