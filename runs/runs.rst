@@ -82,4 +82,6 @@ runs. R41 drew further DRC windows on the release layout.
    R37  3     metal patch      +72.1     0         +2.2       --        0    17724  R37
    R38  3     stopped          +67.0     0         +1.5       0         0    17724  R38
    R39  3     full sign-off    +67.0     0         +1.5       0         0    17724  R39
+   R40  3     release run      +67.0     0         +1.5       0         0    17724  R40
+   R41  3     DRC windows      --        --        --         --        --   --     R41
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
