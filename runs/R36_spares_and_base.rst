@@ -87,15 +87,9 @@ corners, against R33.
    =====  ============  ============  ===========  ===================  ============
 
 The global-route stage's repair kept its first step, which sizes every cell
-together for slack and area, where on R33's layout it had taken that step
-back:
-
-.. code-block:: text
-
-   1s |       0 |   11608 |        0 |      0 |   132 |    +0.2% |   39.689 |        0.0 |      0 | ...
-   [INFO RSZ-0051] Resized 11608 instances: 4405 up, 0 up match, 293 down, 6910 VT
-
-That took the SLVT share from 8.7% to 12.5% and setup from +24.9 to
+together for slack and area and resized 11,608 cells here, where on R33's
+layout it had taken that step back (the tool's lines stand in
+``tools/README.rst``). That took the SLVT share from 8.7% to 12.5% and setup from +24.9 to
 +51.9 ps at that stage. The spares take 81.1 um2 of the 211.6 um2 by which
 the cell area exceeds R33's, and the sizing most of the rest.
 

@@ -45,13 +45,13 @@ The first patch took ``_029761_`` as the core reset, which it is in the
 synthesized netlist. The layout tool's repair rebuilt the reset's buffers
 and kept the name on the complement, so in the final base ``_029761_`` is
 the core reset register's QN with no inverter between. The alarm would have
-been held clear except in reset. Both proofs refused it:
+been held clear except in reset. Sign-off's ``equiv`` failed it, and the
+project's proof ended INCONCLUSIVE:
 
 .. code-block:: text
 
    FAIL  equiv        5 of 6 items passed, 383 s
            fail registers: 1 of 23992 registers' next states differ from the synthesised netlist: u_ring.u_regs.read_data[1]
-   [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; ...
 
 The patch now takes the reset through ``spare_015_inv_0``. Each base net
 that it takes was then compared with its intended function by random
@@ -142,11 +142,8 @@ The proof pairs registers through the names of synthesis, and without a
 map it stopped INCONCLUSIVE with the new register and the spare flops
 unpaired. ``eco/uncorrected_alarm.map`` names ``spare_016_flop`` as
 ``u_ring.u_regs.uncorrected_alarm`` in a copy of the netlist, and the proof
-then ended in about a minute:
-
-.. code-block:: text
-
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+then ended EQUIVALENT in about a minute, with registers free and
+``scan_en`` held at 0. The checker's own lines stand in ``tools/README.rst``.
 
 6 Not checked here
 ==================

@@ -59,11 +59,11 @@ cases included. The recipe's own checks on the release:
    PASS metal-only-bad: moved_cell: FAIL components: 1 of 322369 differ ... (_094072_: location)
    PASS metal-only-bad: changed_master: FAIL components: 1 of 322369 differ ... (_094072_: master)
    PASS metal-only-bad: moved_instance: FAIL gds: 17 layers outside M1 and above compared by XOR, differ: ...
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
    PASS scan-shift: 16 chains, 24003 flops, every bit out after its chain's length
    PASS every logic cell within 30.0 um of a group
 
-Scan shift runs through ``spare_016_flop`` in its chain, now the alarm
+``make equiv-release`` ended EQUIVALENT. Scan shift runs through
+``spare_016_flop`` in its chain, now the alarm
 register. The four-state run of the release's RTL passed. Its bad case
 failed in R39 for a fault of the recipe, which gave it the release's RTL
 paths, under which the bad copy of the RTL does not exist. The recipe now
