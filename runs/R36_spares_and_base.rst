@@ -173,5 +173,6 @@ second round.
 Scan shift runs through the 83 spare flops, 24,003 flops in all. The
 views agree with sign-off within 5 ps at every port but the two resets, as
 in R33, and ``upd_data[49]``, whose input setup and hold in the views
-differ from sign-off by 8.1 to 10.6 ps at SS and FF. That port's cause was
-not traced.
+differ from sign-off by 8.1 to 10.6 ps at SS and FF. R39's record gives
+the cause, a port wire of 90 um to the buffer that repair put in place of
+the one at the pin.

@@ -114,4 +114,9 @@ sign-off, the same five SRAM write-data ends as in R36.
    DIFF SS input hold    upd_data[49]       sign-off      64.3 ps  view      74.9 ps   +10.6 ps
 
 The wire-delay item and the views comparison at ``upd_data[49]`` stay in
-the pending list, as on the base. make exited with 2.
+the pending list, as on the base. At that port the global-route stage's
+repair of the base replaced the input buffer that R33 had at the pin by
+``rebuffer1653``, placed 90 um inside the core, so the port drives 78 um of
+M5 and 12 um of M4 and M2 to it. Its neighbours keep a buffer at the pin.
+The views and sign-off model the delay of that long port wire apart, by 8
+to 11 ps. make exited with 2.

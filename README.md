@@ -144,7 +144,9 @@ Open, none of them an item of the sign-off command:
 - The hand-off views differ from sign-off by more than 5 ps at the two
   reset inputs, whose bound the views cannot carry (R24), and, from the
   base of 1.2 on, at `upd_data[49]`, by 8.2 to 10.6 ps in input setup and
-  hold. The cause at that port was not traced. The row stands in
+  hold. The global-route stage's repair replaced that port's input buffer
+  by one 90 um inside the core, so the port drives 90 um of M5 and M4,
+  whose delay the views and sign-off model apart (R39). The row stands in
   `signoff/pending`.
 - The sign-off command's DRC judges a sample of the die's windows on this
   kit, 195 of 975 in each run. On the release layout R39 and twelve more
