@@ -237,9 +237,11 @@ E7    medium    The project's equivalence proof pairs         ``eco/uncorrected_
                 metal-only change cannot rename the spare     netlist for the proof. A wrong pairing
                 flop: without a map the proof stopped         fails it.
                 unpaired, INCONCLUSIVE.
-E8    low       In the base, the global-route repair sized    Kept: 17,723.8 um2 of cells and 12.4%       R36
-                11,608 cells in its first step, which R33's   SLVT, within 17,900 um2 and 25%.
-                repair had taken back, for +33 ps of setup.
+E8    low       In the base, the global-route repair sized    Kept: 17,723.8 um2 of cells and 12.4%       R36, R39
+                11,608 cells in its first step, which R33's   SLVT, within 17,900 um2 and 25%. It also
+                repair had taken back, for +33 ps of setup.   put ``upd_data[49]``'s input buffer 90 um
+                                                              inside the core, where the views time the
+                                                              port 10.6 ps apart from sign-off; listed.
 ====  ========  ============================================  ==========================================  ==============================
 
 6 Model counterexamples
