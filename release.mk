@@ -14,7 +14,7 @@ RELEASE_RTL    := $(addprefix $(RELEASE_SRC)/,$(RTL_FILES))
 PATCH_INPUTS   := $(COMMON_SCRIPTS) flow/lib/patch.tcl $(PATCH_FILE)
 
 .PHONY: release release-source release-synth equiv-release metal-only metal-only-bad spare-list \
-        signoff-release ci-release
+        signoff-release ci-release port-study
 
 release: $(RELEASE)/$(BLOCK).gds $(RELEASE)/$(BLOCK).png
 
@@ -185,3 +185,28 @@ ci-release:
 	$(MAKE) --no-print-directory metal-only || status=1; \
 	$(MAKE) --no-print-directory equiv-release || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Study: a spare buffer at the pin of upd_data[49]
+# ----------------------------------------------------------------------------
+
+# Release 1.2 with eco/upd_data_49_port.eco applied after its own patch, in
+# one patch stage on the base. The sign-off command times it with its
+# timing checks alone, and its views are compared with that timing. The
+# study is not part of release 1.2 and is not signed off.
+PORT_STUDY        ?= $(BUILD)/port_study
+PORT_STUDY_PATCH  := eco/upd_data_49_port.eco
+PORT_STUDY_CONFIG := signoff/$(BLOCK)_1v2_port_study.toml
+PORT_STUDY_OUT    ?= build/signoff_port_study
+
+port-study: $(BUILD)/final/$(BLOCK).odb $(RELEASE_SRC)/synth/$(BLOCK).v
+	rm -rf $(PORT_STUDY) $(PORT_STUDY_OUT)
+	mkdir -p $(PORT_STUDY)
+	cat $(PATCH_FILE) $(PORT_STUDY_PATCH) > $(PORT_STUDY)/patch.eco
+	STAGE_DIR=$(PORT_STUDY) BASE=$(BUILD)/final/$(BLOCK).odb PATCH=$(PORT_STUDY)/patch.eco \
+	    $(call lay_out,patch) > $(PORT_STUDY)/log 2>&1 || { tail -20 $(PORT_STUDY)/log; exit 1; }
+	@cat $(PORT_STUDY)/reports/figures.txt
+	$(call stream_gds,$(PORT_STUDY)/$(BLOCK).def,$(PORT_STUDY)/$(BLOCK).gds)
+	signoff run $(PORT_STUDY_CONFIG) --only timing -j 4 --out $(PORT_STUDY_OUT)
+	$(MAKE) views FINAL_DIR=$(PORT_STUDY) VIEWS=$(PORT_STUDY)/views
+	$(MAKE) compare-views VIEWS=$(PORT_STUDY)/views SIGNOFF_TIMING=$(PORT_STUDY_OUT)
