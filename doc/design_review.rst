@@ -242,6 +242,11 @@ E8    low       In the base, the global-route repair sized    Kept: 17,723.8 um2
                 repair had taken back, for +33 ps of setup.   put ``upd_data[49]``'s input buffer 90 um
                                                               inside the core, where the views time the
                                                               port 10.6 ps apart from sign-off; listed.
+E9    low       A port that drives a long wire has a view     A study (``eco/upd_data_49_port.eco``)      R42: views within 5 ps at
+                that lumps the wire into its pin: at          gives ``upd_data[49]`` the buffer of        every port but the resets;
+                ``upd_data[49]`` the views read 8.2 to        spare group 068, 30 um from the pin, in     not applied to release 1.2,
+                10.6 ps more hold and 8.9 to 10.0 ps less     five patch lines and no moved cell.         whose signed-off GDS the DRC
+                setup than sign-off.                                                                      draws judged; listed
 ====  ========  ============================================  ==========================================  ==============================
 
 6 Model counterexamples

@@ -181,6 +181,15 @@ of its own wires on M1 to M9 except to reach its pins and the M9 straps.
   now gives ``cpl_ready`` 0.5 ps less hold than sign-off, where it gave
   12.1 ps less on the R29 layout. The shift mode and the typical corner
   were not compared.
+- On the layout of release 1.2 (run R39) the views compare with sign-off
+  within 5 ps at every port but the two resets and ``upd_data[49]``. That
+  port drives 90 um of wire to its first buffer, and its view lumps the
+  wire into the pin: the view gives it 10.6 ps (SS) and 8.2 ps (FF) more
+  input hold, and 10.0 and 8.9 ps less input setup, than sign-off. A top
+  must take 10.6 ps off the hold slack that the view gives at that port,
+  or time it from the block's netlist and SPEF. A spare buffer at the pin
+  brings the port within 5 ps in a study of five patch lines (run R42),
+  which a later metal change can apply.
 - Every figure that rests on the SRAMs' views, including power and drop, is
   an estimate. The items that remain open stand in the README.
 

@@ -35,7 +35,10 @@ further DRC windows on that build. R36 is the base of release 1.2, with
 spare cells, and R37 the metal-only patch of release 1.2 on it, whose row
 gives the patch stage's own figures. R38, the first sign-off of release
 1.2, was stopped on a testbench fault, and R39 and R40 are its sign-off
-runs. R41 drew further DRC windows on the release layout.
+runs. R41 drew further DRC windows on the release layout, and R42 timed a
+study layout, the release with a spare buffer at one input pin, with the
+sign-off command's timing checks alone; its row gives their slack and the
+patch stage's router markers.
 
 .. table:: Runs of the flow
 
@@ -84,4 +87,5 @@ runs. R41 drew further DRC windows on the release layout.
    R39  3     full sign-off    +67.0     0         +1.5       0         0    17724  R39
    R40  3     release run      +67.0     0         +1.5       0         0    17724  R40
    R41  3     DRC windows      --        --        --         --        --   --     R41
+   R42  3     timing (study)   +67.0     0         +1.5       --        0    17724  R42
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========

@@ -23,7 +23,7 @@ spine between them. `make release` writes it.
 
 | Release | Commit | Runs | Content |
 |---|---|---|---|
-| 1.2 | release `d33f7d1` (tag `v1.2`), base `ebf3aec` (tag `v1.2-base`) | base R36 (`--record`); patch R37; release R39 (`--record`), R40 (`--release`), first run R38 stopped; DRC draws R41 | the uncorrectable-error alarm in `ECC_ALARM` bit 1, made by a metal-only patch on a base that holds 83 spare cell groups |
+| 1.2 | release `d33f7d1` (tag `v1.2`), base `ebf3aec` (tag `v1.2-base`) | base R36 (`--record`); patch R37; release R39 (`--record`), R40 (`--release`), first run R38 stopped; DRC draws R41; port-buffer study R42 | the uncorrectable-error alarm in `ECC_ALARM` bit 1, made by a metal-only patch on a base that holds 83 spare cell groups |
 | 1.1 | `a67f240` (tag `v1.1`) | R33 (`--record`), R34 (`--release`) | area recovery: scan chains stitched again by leaf after the tree, hold mended once in the ECO, read data of both macro bands turned to the spine, estimates held to sign-off's extraction |
 | 1.0 | `c101d5b` (tag `v1.0`) | R29 (`--record`), R30 (`--release`) | the first layout with SIGNOFF PASS |
 
@@ -52,14 +52,16 @@ case from every random start: the testbench sent its racing writes in too
 wide a phase window, which `d33f7d1` narrows.
 The commits after `d33f7d1` change documents, records, the pending list,
 `runs/signoff.csv`, the DRC window count and the order of the four-state
-runs in `make signoff-release` (R39, section 2) only. The test command,
-`make ci`, passed all four of its steps on a clean checkout of `d33f7d1`
+runs in `make signoff-release` (R39, section 2), and add `make port-study`
+with its patch file and configuration (R42), which changes neither layout.
+The test command, `make ci`, passed all four of its steps on a clean checkout of `d33f7d1`
 with an empty build folder and an empty `HOME` (23 minutes).
 
 `make signoff` and `make signoff-release` run the project's own checks after
 the command, and their recipes end with status 1 when one of them fails, as
-the wire-delay check and the views comparison do (Status). make then exits
-with status 2.
+the wire-delay check does (Status). make then exits with status 2. The
+views comparison prints each port that differs by more than 5 ps as a DIFF
+line and fails only when it cannot compare.
 
 ## Targets and results
 
@@ -85,7 +87,7 @@ power figures rest on the SRAMs' typical-only Liberty and are estimates.
 | Die area, core aspect | at most 93,850 um2; 1.59 to 1.61 | 93,849 um2; 1.600 | the same | the same | `goals` |
 | SLVT share of cells | at most 25% | 8.6% | 12.4% (13,279 cells) | 12.4% | `make slvt` |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | `routing` |
-| DRC | clean | clean in 195 of 975 windows; 438 judged over four draws | clean in the 195 windows drawn | clean in the 195 windows of R39 and R40; 626 of 975 windows judged over 13 draws, all clean (R41) | `drc`, R41 |
+| DRC | clean | clean in 195 of 975 windows; 438 judged over four draws | clean in the 195 windows drawn | clean in the 195 windows of R39 and R40; 719 of 975 windows judged over 24 draws, all clean (R41) | `drc`, R41 |
 | LVS | clean | clean: metal and vias traced to every pin, no device extracted (the kit has no LVS deck) | clean, the same way | clean, the same way | `lvs` |
 | Slew, capacitance, fanout; clocks; constraints audit | Liberty and SDC limits; 60 ps clock slew, port registers near the mean; nothing unconstrained | pass | pass | pass (worst scan-enable slew 0.259 ns at SS; clock slew 31.5 ps at TT; port registers within 13.4 ps) | `electrical`, `clocks`, `sdc`, `constrained`, `exceptions` |
 | Static IR drop per rail | 2% | VDD 1.72%, VSS 1.20% | VDD 1.77% (12.4 mV), VSS 1.41% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.41% (9.9 mV) | `ir` |
@@ -100,7 +102,7 @@ power figures rest on the SRAMs' typical-only Liberty and are estimates.
 | Line and branch coverage | 90% | 99.8%, 99.0% | 99.8%, 99.0% | 99.8%, 99.0%, the alarm's lines and branches included | `coverage` |
 | Netlist against RTL | equal | equal; `rtl` rests 109 points on random cycles | equal, the same note; `make equiv` EQUIVALENT | `equiv` 23,992 of 23,992 registers against the changed RTL's synthesis; `rtl` the same note as 1.1; `make equiv-release` EQUIVALENT, with the spare flop named as the register | `equiv`, `rtl`, `make equiv`, `make equiv-release` |
 | Uncorrectable-error alarm (release 1.2) | bench: set from each store, clear, set over clear, reset, bit 0 untouched | -- | -- | pass in all 12 runs and on both netlists from four starts; set-over-clear found at the same delay on 24 of 24 seeds | `bench`, `gatesim` |
-| Views against sign-off | every port | within 4.7 ps but the two resets | within 5 ps but the two resets and `upd_data[49]` (10.6 ps) | as the base's (10.6 ps at `upd_data[49]`) | `make compare-views` |
+| Views against sign-off | every port | within 4.7 ps but the two resets | within 5 ps but the two resets and `upd_data[49]` (10.6 ps) | as the base's (10.6 ps at `upd_data[49]`); within 5 ps but the two resets with a spare buffer at that pin, a study not applied (R42) | `make compare-views`, `make port-study` |
 | Protocol models | no error | no error | unchanged | unchanged | `make model` |
 
 ## Status
@@ -121,12 +123,15 @@ message-context channel to the spine, with every SRAM clock pin built
 40 ps ahead of the registers. The power grid carries three 2 um M8 and M9
 straps of each rail in every 50 um bump pitch and M7 pairs at 5.4 um.
 
-Release 1.2 meets its targets but two. The views now differ from
-sign-off at one more port, `upd_data[49]`, than in 1.1, and the DRC draws
-have judged 626 of the 975 windows of the release layout in 13 draws, short
-of both all windows and 24 draws (R41). The base holds 83 groups of ten
-spare cells, fixed on a 38 um lattice before any logic is placed, which
-puts every logic cell within 24.3 um of a group (R36). The alarm takes 12
+Release 1.2 meets every target but one. The views differ from sign-off at
+one more port, `upd_data[49]`, than in 1.1 (R39). A study gives that port
+the buffer of a spare group in five patch lines, and the views then agree
+within 5 ps at every port but the two resets (R42). The study is not
+applied to the signed-off release. The DRC draws have judged 719 of the
+975 windows of the release layout in 24 draws, all clean, which ends them
+(R41). The base holds 83 groups of ten spare cells, fixed on a 38 um
+lattice before any logic is placed, which puts every logic cell within
+24.3 um of a group (R36). The alarm takes 12
 cells of four groups and 23 changed nets, and the release differs from the
 base in nets and wires alone, which `make metal-only` shows from both DEFs
 and both GDS files (R37, R39). The integration notes give the register
@@ -146,12 +151,18 @@ Open, none of them an item of the sign-off command:
   base of 1.2 on, at `upd_data[49]`, by 8.2 to 10.6 ps in input setup and
   hold. The global-route stage's repair replaced that port's input buffer
   by one 90 um inside the core, so the port drives 90 um of M5 and M4,
-  whose delay the views and sign-off model apart (R39). The row stands in
-  `signoff/pending`.
+  whose delay the views and sign-off model apart (R39). The buffer of
+  spare group 068 at the pin, in five patch lines on the release, brings
+  the views within 5 ps there, with the port's sign-off slack at +130.0 ps
+  setup (SS) and +36.3 ps hold (FF) (R42, `make port-study`). It is not
+  applied to release 1.2, whose signed-off GDS the DRC draws judged, and
+  stays for the next metal change. The row stands in `signoff/pending`,
+  and the integration notes, section 10, give a top the margin to keep.
 - The sign-off command's DRC judges a sample of the die's windows on this
-  kit, 195 of 975 in each run. On the release layout R39 and twelve more
-  draws (R41) have judged 626 windows, all clean. The other 349, most of
-  them over the macro bands, are not judged, and R41 lists them by row.
+  kit, 195 of 975 in each run. On the release layout R39 and 23 more
+  draws (R41) have judged 719 windows, all clean, and the draws stopped at
+  24. The other 256, most of them over the macro bands, are not judged,
+  and R41 lists them by row.
 - Five SRAM write-data ends sit under the ECO's hold margin of 2 ps at
   sign-off, at +1.5 ps (R36, R39). The ECO's first round reads them on
   sign-off's extraction above 2 ps; its second round times the layout
@@ -189,6 +200,7 @@ needed as well.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow of the base, stage by stage, under `build/flow/`; `final` writes DEF, netlist, SPEF, SDC, GDS and the picture |
 | `make release`, `release-source`, `release-synth` | the release layout from the final base by the patch, under `build/flow/release/`; the patched RTL and testbench under `build/release_src/`, and its synthesis |
 | `make metal-only`, `metal-only-bad`, `equiv-release` | the release against the base by DEF and GDS, the three changes that check must fail on, and the proof of the release netlist against the changed RTL |
+| `make port-study` | the study of R42: release 1.2 with a spare buffer at the pin of `upd_data[49]`, the sign-off command's timing checks on it, its views and their comparison; it builds no release |
 | `make spares`, `spares-bad`, `spare-list` | the spare groups' reach from every logic cell, the reach that it must fail, and the list of groups for integration |
 | `make views`, `compare-views` | the hand-off views (GDS, LEF, netlist, and at SS and FF the Liberty view, SPEF and each mode's SDC), and their port timing against a sign-off run; `FINAL_DIR` picks the layout |
 | `make checks` | four-state run after reset, scan shift, SLVT count, each with its bad case |
