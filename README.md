@@ -54,8 +54,9 @@ The commits after `d33f7d1` change documents, records, the pending list,
 `runs/signoff.csv`, the DRC window count and the order of the four-state
 runs in `make signoff-release` (R39, section 2), and add `make port-study`
 with its patch file and configuration (R42), which changes neither layout.
-The test command, `make ci`, passed all four of its steps on a clean checkout of `d33f7d1`
-with an empty build folder and an empty `HOME` (23 minutes).
+The test command, `make ci`, passed all four of its steps on clean
+checkouts of `d33f7d1` (23 minutes) and of `85c298e` (16 minutes), each
+with an empty build folder and an empty `HOME`.
 
 `make signoff` and `make signoff-release` run the project's own checks after
 the command, and their recipes end with status 1 when one of them fails, as
