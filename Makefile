@@ -81,7 +81,7 @@ $(BUILD)/keys/final.key: $(BUILD)/eco/eco.def FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
-all: final release
+all: final
 
 synth: $(BUILD)/synth/$(BLOCK).v
 floorplan: $(BUILD)/floorplan/floorplan.def
@@ -354,4 +354,3 @@ clean:
 include checks.mk
 include ci.mk
 include formal/model.mk
-include release.mk

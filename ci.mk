@@ -2,7 +2,7 @@
 # ci.mk : continuous integration and full sign-off targets
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+SIGNOFF_CONFIG := signoff/$(BLOCK)_1200.toml
 
 .PHONY: ci ci-bench signoff
 
@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 # Every step runs whatever the others give, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
-	for step in ci-bench ci-flow checks ci-release; do \
+	for step in ci-bench ci-flow checks; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \

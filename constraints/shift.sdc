@@ -110,14 +110,14 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[15]}]
 # Both resets are asynchronous at their pins and enter a two-stage
 # synchroniser, so only a bound of one core_clk period applies.
 set resets [get_ports {core_rst_n ring_rst_n}]
-set_max_delay 909 -ignore_clock_latency -from $resets
+set_max_delay 833 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # The ring handshake and the core reset state cross between the two
 # asynchronous clocks through two-stage synchronisers, with the data held
 # stable under the request, so each crossing path is bounded to one
 # core_clk period and has no hold relation.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

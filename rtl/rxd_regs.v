@@ -93,8 +93,9 @@ module rxd_regs #(
         held_data    <= request_data;
     end
 
-    wire write_access   = serving & held_write;
-    wire corrected_load = write_access & (held_address == ADDRESS_CORRECTED);
+    wire write_access     = serving & held_write;
+    wire corrected_load   = write_access & (held_address == ADDRESS_CORRECTED);
+    wire uncorrected_load = write_access & (held_address == ADDRESS_UNCORRECTED);
 
     // ------------------------------------------------------------------------
     // Events
@@ -203,7 +204,7 @@ module rxd_regs #(
         .clock      (clock),
         .reset      (reset),
         .scan_en    (scan_en),
-        .load       (write_access & (held_address == ADDRESS_UNCORRECTED)),
+        .load       (uncorrected_load),
         .load_value (held_data),
         .step       (uncorrected_event),
         .value      (uncorrected_value)
@@ -268,6 +269,23 @@ module rxd_regs #(
     end
 
     // ------------------------------------------------------------------------
+    // Uncorrectable-error alarm
+    // ------------------------------------------------------------------------
+
+    // Set in the cycle in which the counter takes an event, so a load of
+    // ECC_UNCORRECTED, which drops the events of its cycle, never sets it.
+    reg uncorrected_alarm;
+
+    always @(posedge clock) begin
+        if (reset)
+            uncorrected_alarm <= 1'b0;
+        else if ((|uncorrected_event) && !uncorrected_load)
+            uncorrected_alarm <= 1'b1;
+        else if (write_access && (held_address == ADDRESS_ALARM) && held_data[1])
+            uncorrected_alarm <= 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
     // Error injection
     // ------------------------------------------------------------------------
 
@@ -318,7 +336,7 @@ module rxd_regs #(
             ADDRESS_UNCORRECTED: selected = uncorrected_value;
             ADDRESS_APPLIED:     selected = applied_value;
             ADDRESS_THRESHOLD:   selected = threshold;
-            ADDRESS_ALARM:       selected = {31'd0, alarm};
+            ADDRESS_ALARM:       selected = {30'd0, uncorrected_alarm, alarm};
             ADDRESS_INJECT:      selected = {28'd0, inject};
             default:             selected = 32'd0;
         endcase

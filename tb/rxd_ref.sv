@@ -276,6 +276,8 @@ package rxd_ref_pkg;
     bit [31:0]  cnt_upd_applied;
     bit [31:0]  ecc_threshold;
     bit         ecc_alarm;
+    bit         uncorrected_alarm;
+    bit         alarm_before_count;
 
     bit         inj_armed;
     int         inj_store;
@@ -453,6 +455,8 @@ package rxd_ref_pkg;
       upd_dropped_op  = 0;
       upd_ready_last  = NEVER;
       open_count      = 0;
+      uncorrected_alarm  = 0;
+      alarm_before_count = 0;
     endfunction
 
     function void clear_history();
@@ -571,6 +575,12 @@ package rxd_ref_pkg;
       if (cnt_corrected < ecc_threshold && cnt_corrected + 1 >= ecc_threshold)
         ecc_alarm = 1;
       cnt_corrected++;
+    endfunction
+
+    function void bump_uncorrected();
+      alarm_before_count = uncorrected_alarm;
+      uncorrected_alarm = 1;
+      cnt_uncorrected++;
     endfunction
 
     // ========================================================================
@@ -961,7 +971,7 @@ package rxd_ref_pkg;
       if (mc_err[id] == 2'd1)
         bump_corrected();
       if (mc_err[id] == 2'd2) begin
-        cnt_uncorrected++;
+        bump_uncorrected();
         return 1;
       end
       return 0;
@@ -995,7 +1005,7 @@ package rxd_ref_pkg;
         it_err[i][2] = e;
         it_acc[i][2] = 1;
         if (e == 2'd2) begin
-          cnt_uncorrected++;
+          bump_uncorrected();
         end else if (tc_open[q]) begin
           id_open[tc_msg[q]]  = 0;
           id_freed[tc_msg[q]] = d;
@@ -1194,7 +1204,7 @@ package rxd_ref_pkg;
         if (code != 0) begin
           it_acc[i][l] = 0;
           if (code == R_ECC)
-            cnt_uncorrected++;
+            bump_uncorrected();
           defer(l, code, q);
           continue;
         end
@@ -1436,7 +1446,7 @@ package rxd_ref_pkg;
         8'h14: v = cnt_uncorrected;
         8'h15: v = cnt_upd_applied;
         8'h20: v = ecc_threshold;
-        8'h21: v = {31'd0, ecc_alarm};
+        8'h21: v = {30'd0, uncorrected_alarm, ecc_alarm};
         8'h22: v = {28'd0, inj_armed, inj_double, inj_store[1:0]};
         default: return 0;
       endcase
@@ -1452,7 +1462,12 @@ package rxd_ref_pkg;
         8'h14: cnt_uncorrected = v;
         8'h15: cnt_upd_applied = v;
         8'h20: ecc_threshold   = v;
-        8'h21: if (v[0]) ecc_alarm = 0;
+        8'h21: begin
+          if (v[0])
+            ecc_alarm = 0;
+          if (v[1])
+            uncorrected_alarm = 0;
+        end
         8'h22: begin
           inj_store  = v[1:0];
           inj_double = v[2];
@@ -1460,6 +1475,23 @@ package rxd_ref_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // A write that met the last uncorrectable error, which the model has
+    // counted already: order < 0 for a write ahead of the error, 0 for one in
+    // the cycle in which it is counted, > 0 for one after it. In the same cycle
+    // a load of ECC_UNCORRECTED drops the error, and a set of the alarm wins
+    // over its clear.
+    function void reg_write_racing(bit [7:0] addr, bit [31:0] v, int order);
+      if (order > 0) begin
+        reg_write(addr, v);
+        return;
+      end
+      cnt_uncorrected--;
+      uncorrected_alarm = alarm_before_count;
+      reg_write(addr, v);
+      if (order < 0 || addr != 8'h14)
+        bump_uncorrected();
     endfunction
 
     function bit quiet();

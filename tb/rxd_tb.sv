@@ -167,6 +167,7 @@ module rxd_tb;
     bit        rst_n;
     if (b == null)
       disable ring_side;
+    b.ring_ns = $realtime;
     b.ring_cycle($isunknown(ring_out_valid), ring_out_valid, ring_out_data, v, d, rst_n);
     ring_in_valid = v;
     ring_in_data  = d;

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# rxd.toml : sign-off configuration of the rxd base layout
+# rxd_1200.toml : sign-off configuration of the rxd block, 1,200 MHz grade
 # ----------------------------------------------------------------------------
 
-include = ["signoff/rxd.limits.toml", "signoff/rxd.common.toml"]
+include = ["signoff/rxd_1200.limits.toml", "signoff/rxd.common.toml"]
 design  = "design.json"
 
 # The layout judged; -D layout=build/flow/route/route.def, say, for an
@@ -14,4 +14,3 @@ layout = "build/flow/final/rxd.def"
 synth = "build/flow/synth/rxd.v"
 def   = "$layout"
 gds   = "build/flow/final/rxd.gds"
-
