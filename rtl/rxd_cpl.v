@@ -121,18 +121,24 @@ module rxd_cpl (
     // directly, so that a beat can leave in every cycle.
     wire load = ~beat_valid | cpl_ready;
 
+    // The beat registers' clock is gated by the queue alone, and cpl_ready
+    // selects between a new beat and the one held. A clock gate's clock
+    // arrives some 200 ps ahead of its registers', so cpl_ready at the
+    // gate's enable missed 1,200 MHz; at the registers it has that time.
     wire beat_clock;
 
     rxd_clock_gate u_beat_gate (
         .clock       (clock),
-        .enable      (load & available),
+        .enable      (available),
         .test_enable (scan_en),
         .gated_clock (beat_clock)
     );
 
     always @(posedge beat_clock) begin
-        beat_first  <= first_out;
-        beat_second <= second_out;
+        if (load) begin
+            beat_first  <= first_out;
+            beat_second <= second_out;
+        end
     end
 
     wire [5:0] count_pushed = count + {4'd0, pushed};
