@@ -22,7 +22,7 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells correlation check-margins spares spares-bad \
+.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells fit-rc correlation check-margins spares spares-bad \
         early check-feeds check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
@@ -285,6 +285,18 @@ equiv: $(BUILD)/final/$(BLOCK).def
 # Hold cells by stage and by end class
 hold-cells: $(BUILD)/final/$(BLOCK).def
 	python3 scripts/hold_cells.py $(BUILD) hold $(MACRO_NAMES) | tee $(BUILD)/hold_cells.txt
+
+# Layer values fitted to sign-off's extraction of the detailed route:
+# flow/lib/extract.tcl extracts as sign-off does, and the fit reads that
+# SPEF. The lines that it prints for the setup file are in fit.txt.
+FIT_DIR ?= $(BUILD)/fit_rc
+fit-rc: $(BUILD)/route/route.def
+	@mkdir -p $(FIT_DIR)
+	DEF=$(BUILD)/route/route.def SPEFS=$(FIT_DIR)/route.spef \
+	    openroad -exit flow/lib/extract.tcl > $(FIT_DIR)/extract.log 2>&1 || { tail -20 $(FIT_DIR)/extract.log; exit 1; }
+	STAGE_DIR=$(FIT_DIR) ROUTED=$(BUILD)/route/route.odb SPEF=$(FIT_DIR)/route.spef \
+	    $(LAYOUT) scripts/fit_rc.tcl > $(FIT_DIR)/log 2>&1 || { tail -20 $(FIT_DIR)/log; exit 1; }
+	python3 scripts/fit_rc.py $(FIT_DIR)/nets.tsv | tee $(FIT_DIR)/fit.txt
 
 # Wire delay estimated on the route stage's own guides against that
 # extracted from the detailed route, and the global-route WNS against that

@@ -3,15 +3,21 @@
 # ----------------------------------------------------------------------------
 
 # Run by the layout tool, with ROUTED set to a routed database and
-# STAGE_DIR to the folder for the fit. Writes nets.tsv, which
-# scripts/fit_rc.py fits.
+# STAGE_DIR to the folder for the fit. With SPEF set, the extracted totals
+# are read from that file, such as the one that flow/lib/extract.tcl writes
+# as sign-off extracts; else the layout tool extracts. Writes nets.tsv,
+# which scripts/fit_rc.py fits.
 
 source flow/lib/common.tcl
 source scripts/net_wires.tcl
 load_stage $::env(ROUTED)
 set_propagated_clock [all_clocks]
 read_sdc constraints/func.sdc
-extract_for_timing
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_parasitics $::env(SPEF)
+} else {
+    extract_for_timing
+}
 
 set metals {M1 M2 M3 M4 M5 M6 M7}
 set cuts   {V1 V2 V3 V4 V5 V6}

@@ -25,11 +25,12 @@ proc read_kit {} {
     foreach lib $::fast_libs { read_liberty -corner fast $lib }
 }
 
-# Kit values for vias and M1, then the layer values fitted to extraction
+# Kit values for vias and M1, then the layer values fitted to sign-off's
+# extraction
 proc set_wire_values {} {
     source $::kit_dir/setRC.tcl
     foreach {layer resistance capacitance} $::layer_rc {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $::estimate_c_scale}]
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
     set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
     set_wire_rc -clock  -resistance [lindex $::clock_wire_rc 0]  -capacitance [lindex $::clock_wire_rc 1]
@@ -67,6 +68,28 @@ proc load_stage {from} {
     read_db $from
     read_constraints
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+# Each port's own buffer stays at its pin. The net between port and buffer
+# is kept from every later repair, which may then size that buffer but can
+# neither remove it nor put another buffer ahead of it. A repair at global
+# route that replaced an input buffer by one 90 um inside the core left the
+# port to drive that wire, whose delay the block's views and sign-off
+# model apart. Ports that drive or load more than the one buffer, such as
+# the clocks and the scan enable, are left free.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} continue
+        set master [[[lindex $iterms 0] getInst] getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        $net setDoNotTouch 1
+        incr kept
+    }
+    puts "keep_port_buffers: $kept port nets kept"
 }
 
 proc std_cell_area {} {

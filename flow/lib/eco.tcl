@@ -78,7 +78,21 @@ proc eco_round {edits} {
         -droute_end_iter 64
     filler_placement $::fill_cells
     global_connect
-    extract_for_timing
+    signoff_extract
+}
+
+# Each round after the first is timed, like the first, on the extraction
+# that sign-off reads: the round's layout is written and extracted by
+# flow/lib/extract.tcl in a session of its own, and its SPEF read here.
+proc signoff_extract {} {
+    set def  $::stage_dir/round_$::eco_round.def
+    set spef $::stage_dir/round_$::eco_round.spef
+    write_def $def
+    set ::env(DEF)   $def
+    set ::env(SPEFS) $spef
+    exec openroad -exit flow/lib/extract.tcl >& $::stage_dir/round_$::eco_round.extract.log
+    read_parasitics $spef
+    file delete $def
 }
 
 source flow/$block_name/eco.tcl

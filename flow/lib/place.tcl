@@ -17,6 +17,7 @@ global_placement -incremental -density $place_density -timing_driven -routabilit
 
 estimate_parasitics -placement
 buffer_ports
+keep_port_buffers
 
 # Case analysis holds scan_en constant in both modes, and repair skips a
 # constant net, which left its 24,000 enable pins over the slew limit. It

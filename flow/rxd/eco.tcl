@@ -2,10 +2,11 @@
 # eco.tcl : engineering changes on the routed rxd
 # ----------------------------------------------------------------------------
 
-# Setup and hold on extracted wires
-# Hold is mended here alone, on the extraction that sign-off reads. The new
-# cells' wires are estimated until they are routed, so a second round
-# mends the ends that then miss, on the first round's extraction.
+# Setup and hold on extracted wires. Hold is mended here alone, and every
+# round is timed on the extraction that sign-off reads: the first on the
+# route's, each later one on the layout that the round before it left. The
+# new cells' wires are estimated until they are routed, so further rounds
+# mend the ends that then miss, up to eco_hold_rounds in all.
 set hold_repair_options {}
 hook hold_repair_options
 eco_round {
@@ -14,8 +15,12 @@ eco_round {
     repair_timing -hold -hold_margin $eco_hold_margin_ps {*}$hold_repair_options
     set_dont_use $hold_cells
 }
-eco_round {
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin_ps {*}$hold_repair_options
-    set_dont_use $hold_cells
+while {$eco_round < $eco_hold_rounds && [sta::worst_slack -min] < $eco_hold_margin_ps} {
+    puts "ECO round [expr {$eco_round + 1}]: worst hold [format %.2f [sta::worst_slack -min]] ps on sign-off's extraction"
+    eco_round {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $eco_hold_margin_ps {*}$hold_repair_options
+        set_dont_use $hold_cells
+    }
 }
+puts "ECO: $eco_round rounds, worst hold [format %.2f [sta::worst_slack -min]] ps, worst setup [format %.2f [sta::worst_slack -max]] ps on sign-off's extraction"

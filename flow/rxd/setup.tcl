@@ -169,31 +169,25 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 # ----------------------------------------------------------------------------
 
 # Per-layer R (kohm/um) and C (fF/um) for placement and global-route
-# estimates, fitted by least squares to the extracted R and C of every
-# net of run R10 against its routed length on each layer and its vias
-# (scripts/fit_rc.tcl and scripts/fit_rc.py, run R22). Vias and M1 keep
-# the kit's values, which the fit matched within 1.5%.
+# estimates, fitted in one step by least squares to sign-off's extraction
+# of the detailed route of run R44, the first 1,200 MHz layout: make
+# fit-rc, which extracts the route with flow/lib/extract.tcl as sign-off
+# does and fits every net against its routed length on each layer and its
+# vias (scripts/fit_rc.tcl, scripts/fit_rc.py). No scale stands on them.
+# Vias and M1 keep the kit's values, which the fit matched within 1%.
 set layer_rc {
-    M2  2.9716e-02 2.6060e-01
-    M3  3.1278e-02 1.5847e-01
-    M4  1.8032e-02 1.9497e-01
-    M5  1.8991e-02 1.6624e-01
-    M6  1.1879e-02 1.6194e-01
-    M7  1.2510e-02 1.4260e-01
+    M2  2.9707e-02 1.9883e-01
+    M3  3.1299e-02 1.3776e-01
+    M4  1.8041e-02 1.8481e-01
+    M5  1.8993e-02 1.5107e-01
+    M6  1.1877e-02 1.5380e-01
+    M7  1.2506e-02 1.5442e-01
 }
-
-# Global-route estimates are held to sign-off's extraction. On the nets
-# over 50 um of the R32 layout, their capacitance read 11% over sign-off's
-# at the median: 5% from the pin and via loads that the estimate adds to
-# the fitted wire, and 6% by which the layout tool's extraction, to which
-# the layer values were fitted, reads over sign-off's (7.5% on R10, R24).
-# Global route then read the worst setup path 44 ps below sign-off.
-set estimate_c_scale 0.90
 
 # Placement estimates, from the same fit: extracted totals over routed
 # length of the signal nets and of the clock nets.
-set signal_wire_rc {2.5929e-02 1.8662e-01}
-set clock_wire_rc  {2.9668e-02 1.5805e-01}
+set signal_wire_rc {2.5010e-02 1.7146e-01}
+set clock_wire_rc  {2.5438e-02 1.4686e-01}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -251,11 +245,13 @@ set scan_enable_slew_margin_pct 20
 # mended with the global route's 5 ps.
 set eco_setup_margin_ps     5
 
-# Hold is mended once, here, on the extraction that sign-off reads. On R29
-# its 20 worst ends read within 0.05 ps of sign-off, where the global
-# route's estimate had drifted by up to 11.2 ps from sign-off at 8,482 ends
-# within 25 ps of their hold, so a margin at global route would have had to
-# pad every end under 12 ps. A second round mends the ends that the first
-# round's own wires leave short. With 1 ps, sign-off read +0.3 ps where
-# that round read +1.1 ps (R32), so the margin is 2 ps.
+# Hold is mended here, on the extraction that sign-off reads, in every
+# round. On R29 its 20 worst ends read within 0.05 ps of sign-off, where the
+# global route's estimate had drifted by up to 11.2 ps from sign-off at
+# 8,482 ends within 25 ps of their hold, so a margin at global route would
+# have had to pad every end under 12 ps. With 1 ps, sign-off read +0.3 ps
+# where the round read +1.1 ps (R32), so the margin is 2 ps. Rounds after
+# the first mend the ends that the first round's own wires leave short, on
+# that round's layout extracted as sign-off does; up to three in all.
 set eco_hold_margin_ps      2.0
+set eco_hold_rounds         3
