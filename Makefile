@@ -22,7 +22,7 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells fit-rc correlation check-margins spares spares-bad \
+.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells worst-paths fit-rc correlation check-margins spares spares-bad \
         early check-feeds check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
@@ -285,6 +285,22 @@ equiv: $(BUILD)/final/$(BLOCK).def
 # Hold cells by stage and by end class
 hold-cells: $(BUILD)/final/$(BLOCK).def
 	python3 scripts/hold_cells.py $(BUILD) hold $(MACRO_NAMES) | tee $(BUILD)/hold_cells.txt
+
+# The ten worst setup paths of each group at SS and the five worst hold
+# ends at FF, timed on the layout and extraction of a sign-off run, one
+# corner to a session
+WORST_DIR ?= $(BUILD)/worst_paths
+worst-paths:
+	@mkdir -p $(WORST_DIR)
+	@for corner in SS FF; do \
+	    STAGE_DIR=$(WORST_DIR)/$$corner LAYOUT_DB=$(SIGNOFF_TIMING)/layout/final.def \
+	        SPEF=$(SIGNOFF_TIMING)/parasitics/$$corner.spef CORNER=$$corner \
+	        SIGNOFF_STA=$(SIGNOFF_TIMING)/timing/func/$$corner/sta.tcl \
+	        $(LAYOUT) scripts/worst_paths.tcl > $(WORST_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(WORST_DIR)/$$corner.log; exit 1; }; \
+	    grep "^worst setup" $(WORST_DIR)/$$corner.log; \
+	done
+	python3 scripts/worst_paths.py $(WORST_DIR)/SS $(WORST_DIR)/FF | tee $(WORST_DIR)/worst_paths.rst
 
 # Layer values fitted to sign-off's extraction of the detailed route:
 # flow/lib/extract.tcl extracts as sign-off does, and the fit reads that
