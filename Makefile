@@ -296,7 +296,7 @@ worst-paths:
 	    STAGE_DIR=$(WORST_DIR)/$$corner LAYOUT_DB=$(SIGNOFF_TIMING)/layout/final.def \
 	        SPEF=$(SIGNOFF_TIMING)/parasitics/$$corner.spef CORNER=$$corner \
 	        SIGNOFF_STA=$(SIGNOFF_TIMING)/timing/func/$$corner/sta.tcl \
-	        $(LAYOUT) scripts/worst_paths.tcl > $(WORST_DIR)/$$corner.log 2>&1 \
+	        openroad -exit scripts/worst_paths.tcl < /dev/null > $(WORST_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(WORST_DIR)/$$corner.log; exit 1; }; \
 	    grep "^worst setup" $(WORST_DIR)/$$corner.log; \
 	done

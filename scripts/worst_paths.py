@@ -35,6 +35,18 @@ def place_of(name):
     match = re.search(r"stage(\d+)_", name)
     if match:
         return "stage " + match.group(1)
+    # The message unit's lane registers carry their stage as a suffix, as
+    # kind8 or extra9; the macros are read at stage 4 (target and SRQ
+    # contexts) and stage 8 (message contexts), which registers at 9
+    match = re.search(r"u_msg\.g_lane\[\d+\]\.[a-z_]+?(\d+)(\[|\$|$)", name)
+    if match:
+        return "stage " + match.group(1)
+    if re.search(r"\.g_(tc|srq)\[\d+\]\.u_(tc|srq)\.u_macro$", name):
+        return "stage 4 macro"
+    if re.search(r"u_msg\.g_mc\[\d+\]\.u_mc\.u_macro$", name):
+        return "stage 8 macro"
+    if re.search(r"u_msg\.g_mc\[\d+\]\.syndrome", name):
+        return "stage 9"
     if "/" not in name and "." not in name and "$" not in name:
         return "port"
     parts = re.sub(r"[./]?[^./]*\$.*$", "", name).split(".")

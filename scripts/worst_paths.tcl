@@ -2,8 +2,9 @@
 # worst_paths.tcl : worst setup paths by group and worst hold ends, one corner
 # ----------------------------------------------------------------------------
 
-# Run by the layout tool with one corner loaded, as sign-off times each
-# corner in a session of its own:
+# Run by OpenROAD with one corner loaded, as sign-off times each corner in
+# a session of its own. The layout tool serves the stage databases, but it
+# has no on-chip-variation mode, which sign-off's timing sets:
 #   LAYOUT_DB  sign-off's layout/final.def, or a stage's database
 #   SPEF       extraction of that corner (sign-off's parasitics/CORNER.spef);
 #              left empty for a placed database, which is then timed on the
@@ -41,9 +42,16 @@ if {[file extension $::env(LAYOUT_DB)] eq ".def"} {
     read_db $::env(LAYOUT_DB)
 }
 if {$::env(SPEF) ne ""} {
+    # The extraction first, as at sign-off: the port budgets count from the
+    # registers' mean clock arrival, which the constraints compute as read
+    read_spef $::env(SPEF)
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
-    read_spef $::env(SPEF)
+
+    # As sign-off times: clocks propagated, on-chip variation with the
+    # pessimism of common clock paths removed
+    set_propagated_clock [all_clocks]
+    sta::set_analysis_type_cmd on_chip_variation
 } else {
     source flow/lib/common.tcl
     read_sdc constraints/func.sdc
