@@ -22,7 +22,7 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells worst-paths fit-rc correlation check-margins spares spares-bad \
+.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells area-by-kind worst-paths fit-rc correlation check-margins spares spares-bad \
         early check-feeds check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
@@ -285,6 +285,13 @@ equiv: $(BUILD)/final/$(BLOCK).def
 # Hold cells by stage and by end class
 hold-cells: $(BUILD)/final/$(BLOCK).def
 	python3 scripts/hold_cells.py $(BUILD) hold $(MACRO_NAMES) | tee $(BUILD)/hold_cells.txt
+
+# Cell area by kind and by unit of the final layout; AREA_BASE=LABEL=DEF
+# sets another layout's final DEF beside it
+AREA_BASE ?=
+area-by-kind: $(BUILD)/final/$(BLOCK).def
+	python3 scripts/area_by_kind.py $(AREA_BASE) "this layout=$<" --lef $(SPARE_LEFS) \
+	    --macros $(MACRO_NAMES) | tee $(BUILD)/area_by_kind.txt
 
 # The ten worst setup paths of each group at SS and the five worst hold
 # ends at FF, timed on the layout and extraction of a sign-off run, one
