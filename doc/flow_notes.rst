@@ -40,31 +40,15 @@ grt        grt.tcl                  setup: layer adjustments, margins           
 route      route.tcl                setup: layers, fill cells                         netlist, SPEF, ``drc.rpt``, supply, unrouted and marker counts
 eco        eco.tcl, extract.tcl     eco.tcl, setup: ECO margins, hold cells           sign-off's extraction of the route
 final      final.tcl                setup: fill and physical cells                    DEF, netlist, SDC, SPEF, antennas, GDS, picture
-release    patch.tcl                the patch file in ``eco/``                        ``build/flow/release/``: DEF, netlist, SDC, SPEF, GDS, picture,
-                                                                                      the patch log and the changed nets' timing
 =========  =======================  ================================================  ==============================================================
 
-1.1 Base and release layouts
-----------------------------
+1.1 One layout
+--------------
 
-The stages up to final build the base layout, which holds the spare cell
-groups. Release 1.2 is the base with a change of function in metal alone.
-Its stage loads the final database and applies the patch file
-``eco/uncorrected_alarm.eco``, in which each line breaks a pin off its net
-or makes a pin on a net. It makes the global route again, destroys the
-wires of every net whose pins changed, routes those nets in detail and
-writes ``build/flow/release/``. No cell is placed, moved, resized or
-removed, and fill stays in place. The RTL and testbench of the release are
-the base's with ``eco/uncorrected_alarm.patch`` applied to a copy in
-``build/release_src/``, which ``make release-source`` writes with a design
-description that names the copy. ``make release-synth`` synthesizes that
-copy for the release's equivalence proofs.
-
-``make`` builds both layouts. The base's inputs are those of its own commit,
-so its DEF is the same byte for byte, and the release is rebuilt from it by
-the patch. The release has its own sign-off configuration,
-``signoff/rxd_1v2.toml``, which shares everything but the design, the files
-and the ``[frozen]`` table with the base's.
+The stages up to final build the one layout of the 1,200 MHz grade, which
+holds the spare cell groups. Release 1.2's function, once a patch on a
+frozen base, is in the RTL. Releases 1.0, 1.1 and 1.2 are built from their
+own commits; the README says how.
 
 No block other than ``rxd`` has been built with the library, so ``make``
 with another ``BLOCK`` has not been run.
@@ -105,9 +89,8 @@ synchroniser_heads                    name pattern of a synchroniser's first flo
 hold_cells                            cells freed for the ECO's hold repair alone           HB1xp67 to HB4xp67, RVT
 signal_layers clock_layers            lowest and highest routing layer                      M2 M7, M4 M7
 route_layer_adjustments               share of tracks left to the detailed router           0.25 on M2 to M4, 0.15 on M5, 0.10 above
-layer_rc                              R (kohm/um) and C (fF/um) of M2 to M7                 fitted in run R22
-estimate_c_scale                      factor on the layer values' C in every estimate       0.90 (R32)
-signal_wire_rc clock_wire_rc          R and C per um for placement estimates                fitted in run R22
+layer_rc                              R (kohm/um) and C (fF/um) of M2 to M7                 fitted to sign-off's extraction of R44
+signal_wire_rc clock_wire_rc          R and C per um for placement estimates                the same fit
 max_wire_length_um place_density      longest unbuffered wire, placement density            100, 0.50
 place_route_target                    routing demand at which placement swells cells        0.85 (R32)
 ====================================  ====================================================  ===========================================
@@ -166,7 +149,7 @@ reroutes every net whose pins changed or moved, fills and extracts.
 ==================  ======================================  ==============================
 Name                Meaning                                 rxd
 ==================  ======================================  ==============================
-eco_round COMMANDS  one round of changes, with its reroute  setup and hold repair, then hold repair again
+eco_round COMMANDS  one round of changes, with its reroute  setup and hold repair, then hold repair again while an end lies under the margin, up to three rounds
 ==================  ======================================  ==============================
 
 3 Margins and wire values
@@ -240,11 +223,11 @@ nets had their C within 15%, and a fit on the next layout (R11) moved C by
 up to 16% on one layer. The detailed router also laid 31.4% of the wire of
 these nets on another layer of the same direction (R23). No set of layer
 values met the wire-delay goal, which stands open with its best figure.
-Both the fit and the check extract in the layout tool, whose capacitance ran
-7.5% above sign-off's extraction on the R10 layout (R24). Every estimate
-therefore scales the layer values' C by ``estimate_c_scale``, the median
-ratio of sign-off's extracted C to the estimate on nets over 50 um (0.90 on
-the R32 trial layout), which holds global route's WNS to sign-off's.
+Up to release 1.2 both the fit and the check extracted in the layout
+tool, whose capacitance ran 7.5% above sign-off's extraction on the R10
+layout (R24), and every estimate scaled the layer values' C by 0.90 (R32).
+From R45 on the values are fitted to sign-off's extraction in one step,
+and no scale stands on them (section 3.4).
 
 3.3 Two extractions
 -------------------
@@ -292,7 +275,8 @@ estimated over sign-off's C on nets over 50 um is then 1.035 with no scale,
 against 1.108 for the setup file's values with no scale and 0.997 with the
 scale of 0.90. The refit would take 7 of the 11 points, and the other 3.5
 lie in the estimate's own pin and via loads (R32). The base of release 1.2
-keeps the setup file's values and the scale, since its layout is frozen.
+kept the setup file's values and the scale, since its layout was frozen;
+the 1,200 MHz layout takes the refit (section 3.4).
 
 .. table:: Layer C fitted to each extraction, fF/um
 
@@ -308,13 +292,36 @@ keeps the setup file's values and the scale, since its layout is frozen.
    M7     0.1426               0.1583                0.1532
    =====  ===================  ====================  =====================
 
-The hold ECO's first round times the route on the SPEF of ``extract.tcl``,
-so its 2 ps margin covers only the difference of the two timers, at most
-0.7 ps over the 1,223 ends within 10 ps of their hold on R33. Its second
-round times the layout tool's extraction of the first round's layout, which
-read up to 6.1 ps more hold than sign-off at macro pins, so that round
-guards less than its margin suggests. ``scripts/hold_ends.py`` lists the
-ends under a margin at sign-off.
+Up to release 1.2 the hold ECO's first round timed the route on the SPEF
+of ``extract.tcl``, so its 2 ps margin covered only the difference of the
+two timers, at most 0.7 ps over the 1,223 ends within 10 ps of their hold
+on R33, and its second round timed the layout tool's extraction, which read
+up to 6.1 ps more hold than sign-off at macro pins. From R45 on every round
+times the SPEF of ``extract.tcl`` (section 3.4). ``scripts/hold_ends.py``
+lists the ends under a margin at sign-off.
+
+3.4 Settings of the 1,200 MHz layout
+------------------------------------
+
+Three settings of release 1.2 were changed at their cause for the
+1,200 MHz layout (R45), and each holds in R49:
+
+- Port buffers. Placement inserts a buffer at every data port. The net
+  between a port and its own buffer is kept from every later repair
+  (``keep_port_buffers`` in ``flow/lib/common.tcl``), so the buffer stays
+  at the pin and no repair removes it or puts another one ahead of it. In
+  the 1.2 base a global-route repair had replaced ``upd_data[49]``'s buffer
+  by one 90 um inside the core, whose wire the views and sign-off model
+  apart (design review, E8, E9).
+- Layer values. ``make fit-rc`` extracts the detailed route with
+  ``flow/lib/extract.tcl`` as sign-off does and fits each layer's R and C
+  by least squares against every net's routed length on each layer and its
+  vias (``scripts/fit_rc.tcl``, ``scripts/fit_rc.py``). The values in the
+  setup file are that fit of R44's route, with no scale; the placement
+  values are the extracted totals over routed length of the same route.
+- Hold rounds. After each ECO round the layout is extracted as sign-off
+  does, and a further round runs while an end lies under the 2 ps margin,
+  up to three rounds in all.
 
 4 Make targets
 ==============
@@ -337,16 +344,12 @@ check-feeds      the sign-off configuration's feed points against those that the
 check-floorplan  outline, utilisation, macro channels and keep-outs, pin sides, layers and chains
 image            a picture of any stage's DEF, named by ``IMAGE_DEF``
 checks           four-state run after reset, scan shift and SLVT share, each with its bad case
-ci               bench, coverage and mutants, the flow through the ECO with its checks and equivalence, the checks, then the release
+ci               bench, coverage and mutants, the flow through the ECO with its checks and equivalence, then the checks
 signoff          every stage from scratch, the whole sign-off run, then the project's checks and the views
 spares           the spare groups' reach from every logic cell, and with ``SPARE_LIST`` their list; spares-bad must fail it
-release          the release layout from the final base by the patch, with its GDS and picture
-release-source   the RTL and testbench with the source patch, in ``build/release_src/``
-release-synth    synthesis of the release's RTL
-equiv-release    proves the release netlist equal to the release's RTL
-metal-only       the release against the base: cells, base layers by XOR, and the nets and wire changed by layer
-metal-only-bad   the metal-only check on a moved cell, a changed master and a moved GDS instance, each of which it must fail
-signoff-release  the base and the release from scratch, the release's whole sign-off run, its checks and views
+worst-paths      the ten worst setup paths by group at SS and the five worst hold ends at FF, on a sign-off run's layout and extraction
+area-by-kind     cell area by kind (logic, repair, port buffers, hold cells, clock tree, spares) and by unit, beside another layout with ``AREA_BASE``
+fit-rc           the layer values fitted to sign-off's extraction of the detailed route (section 3.4)
 ===============  ======================================================================================================
 
 5 What belongs to rxd

@@ -57,7 +57,7 @@ Port                    Dir    Width  Clock       Function
 ``ring_in_data``        in     50     ring_clk    ring flit
 ``ring_out_valid``      out    1      ring_clk    ring flit valid
 ``ring_out_data``       out    50     ring_clk    ring flit
-``core_clk``            in     1                  core clock, 1.1 GHz
+``core_clk``            in     1                  core clock, 1,200 MHz
 ``ring_clk``            in     1                  ring clock, 125 MHz
 ``core_rst_n``          in     1      async       core reset, active low
 ``ring_rst_n``          in     1      async       ring reset, active low

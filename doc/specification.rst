@@ -11,8 +11,11 @@ Ljutomer-RXD Specification
 
 Ljutomer-RXD is the XRC receive dispatcher of an 800G RDMA NIC, and the NIC's
 only dispatcher, serving both 400G ports. It is one flat ASAP7 block, ``rxd``,
-on ``core_clk`` at 1.1 GHz (0.909 ns) at SS, 0.63 V and 100 C, with a register
+on ``core_clk`` at 1,200 MHz (0.833 ns) at SS, 0.63 V and 100 C, with a register
 ring on ``ring_clk`` at 125 MHz, asynchronous to ``core_clk``.
+Releases 1.0 to 1.2 ran ``core_clk`` at 1.1 GHz (0.909 ns); release 1.3
+is the 1,200 MHz grade, with every other figure of this specification
+unchanged.
 
 Two header lanes enter on the west edge, one header each per cycle with no
 backpressure. Each header is steered by its target QP number to one of N
@@ -219,7 +222,7 @@ The table below lists the clocks of each mode.
 =========  ==========  ========  ==============================================
 Clock      Mode        Period    Use
 =========  ==========  ========  ==============================================
-core_clk   func        0.909 ns  every unit but the ring node
+core_clk   func        0.833 ns  every unit but the ring node
 ring_clk   func        8.0 ns    ring node and ring registers
 core_clk   shift       10 ns     scan shift of the core chains
 ring_clk   shift       10 ns     scan shift of the ring chains
@@ -404,22 +407,22 @@ per rail with every 256x128 macro at 3 mW and every 256x64 macro at 2 mW.
 8 Budgets and margins
 =====================
 
-The slow-corner cycle is 909 ps less 27 ps of setup uncertainty, with 5%
+The slow-corner cycle is 833 ps less 27 ps of setup uncertainty, with 5%
 on-chip variation on cells and nets and 10% on the typical-only SRAM views.
 The table gives the port budgets that follow.
 
 =================================  ===========================
 Path                               Budget
 =================================  ===========================
-West input to first register       909 - 360 - 27 = 522 ps
-Last register to west or east pin  909 - 410 - 27 = 472 ps
-Completion and update ports        909 - 450 - 27 = 432 ps
+West input to first register       833 - 360 - 27 = 446 ps
+Last register to west or east pin  833 - 410 - 27 = 396 ps
+Completion and update ports        833 - 450 - 27 = 356 ps
 Ring ports                         8.0 - 3.2 - 0.027 = 4.77 ns
 =================================  ===========================
 
-Every port has a register next to its pin, except ``cpl_ready``, which drives
-the completion output register's load enable and the queue pop within its
-432 ps. The stage plan of section 3 keeps each stage to about 15 to 20 gate
+Every port has a register next to its pin, except ``cpl_ready``, which selects
+the completion beat registers' next value and pops the queue within its
+356 ps. The stage plan of section 3 keeps each stage to about 15 to 20 gate
 levels, with the transports across the core (stages 2, 7 and 11) registered
 at both ends. The margins of each flow stage, with the figure behind each,
 stand in the flow's setup file.
