@@ -22,7 +22,7 @@ include tools/flow.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells area-by-kind worst-paths fit-rc correlation check-margins spares spares-bad \
+.PHONY: all ci-flow synth floorplan place cts grt route eco final views equiv hold-cells area-by-kind power-by-kind worst-paths fit-rc correlation check-margins spares spares-bad \
         early check-feeds check-floorplan image clean FORCE
 
 # RTL of the design, less the macros' own models
@@ -292,6 +292,14 @@ AREA_BASE ?=
 area-by-kind: $(BUILD)/final/$(BLOCK).def
 	python3 scripts/area_by_kind.py $(AREA_BASE) "this layout=$<" --lef $(SPARE_LEFS) \
 	    --macros $(MACRO_NAMES) | tee $(BUILD)/area_by_kind.txt
+
+# Cell power on the workload at TT by kind and by unit, from the power
+# check of the sign-off run in SIGNOFF_TIMING; POWER_BASE=LABEL=TSV sets
+# another run's power/instances.tsv beside it
+POWER_BASE ?=
+power-by-kind:
+	PYTHONPATH=scripts python3 scripts/power_by_kind.py $(POWER_BASE) "this layout=$(SIGNOFF_TIMING)/power/instances.tsv" \
+	    --macros $(MACRO_NAMES) | tee $(BUILD)/power_by_kind.txt
 
 # The ten worst setup paths of each group at SS and the five worst hold
 # ends at FF, timed on the layout and extraction of a sign-off run, one
