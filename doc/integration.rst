@@ -48,7 +48,9 @@ Clock and reset generation         south   ``core_clk``, ``ring_clk``, ``core_rs
 
 Pins stand on the die edge, 0.4 um deep, with the layers below. Positions
 run along the edge from the south-west corner, in um, and are those of the
-layout of run R33, unchanged since R19. Bits run upward with the position.
+layout of run R33, unchanged since R19: the 1,221 pins of release 1.3 (R51)
+stand where those of the 1.2 base stand, layer and shape included. Bits
+run upward with the position.
 
 =================================  =====  ====  ======  ================  ==========
 Ports                              Edge   Pins  Layers  Position (um)     Budget
@@ -84,7 +86,7 @@ of its own share. In ``shift`` mode both clocks run at 10 ns with
 ``scan_en`` high, and every port has a budget of 3.0 ns.
 
 The resets are asynchronous at their pins and synchronised inside. They are
-bounded by a maximum delay of one ``core_clk`` period (909 ps) to their first
+bounded by a maximum delay of one ``core_clk`` period (833 ps) to their first
 synchroniser stage, with no clock latency counted. The Liberty views cannot
 carry that bound, so a top must constrain ``core_rst_n`` and ``ring_rst_n``
 from this figure and not from the views (run R24).
@@ -92,21 +94,29 @@ from this figure and not from the views (run R24).
 5 Clocks
 ========
 
-The table gives the insertion delay from each clock pin to the block's
-registers and the skew among them, on the routed layout of run R33 at each
-corner, from the Ljutomer-RXD Specification, section 5.2. A top balances
-its own registers that exchange data with the block against these
-insertion delays.
+``core_clk`` runs at 1,200 MHz (833 ps) in release 1.3, and ``ring_clk``
+at 125 MHz (8 ns), both at SS, 0.63 V, 100 C; the clock uncertainty is
+27 ps for setup and 8 ps for hold. The table gives the insertion delay
+from each clock pin to the block's registers and the skew among them, on
+the routed layout of run R51 at each corner, timed as ``make
+clock-figures`` does on sign-off's extraction, from the Ljutomer-RXD
+Specification, section 5.2. A top balances its own registers that exchange
+data with the block against these insertion delays.
 
 =========  ======  ====================  ============  =========  =================
 Clock      Corner  Insertion delay (ps)  Mean (ps)     Skew (ps)  Port registers,
                                                                   largest offset
 =========  ======  ====================  ============  =========  =================
-core_clk   SS      396.7 to 425.4        409.5         28.7       12.8 ps
-core_clk   FF      238.4 to 264.2        247.4         25.8       9.1 ps
-ring_clk   SS      134.8 to 138.2        136.9         3.3        2.0 ps
-ring_clk   FF      78.5 to 81.6          79.7          3.1        1.2 ps
+core_clk   SS      364.8 to 397.9        378.1         33.1       9.5 ps
+core_clk   FF      218.8 to 247.7        228.9         29.0       9.1 ps
+ring_clk   SS      129.3 to 132.9        130.2         3.6        1.9 ps
+ring_clk   FF      72.8 to 76.5          74.2          3.7        1.4 ps
 =========  ======  ====================  ============  =========  =================
+
+The SRAM clock pins are clocked with the registers in release 1.3, at a
+mean of 382.1 ps at SS and 233.4 ps at FF, and not 40 ps ahead of them as
+in releases 1.0 to 1.2. Clock gates branch off earlier, from 216.9 ps at
+SS.
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. The only
 crossings are the ring handshake, the core's reset and sweep state, and the
@@ -175,26 +185,30 @@ of its own wires on M1 to M9 except to reach its pins and the M9 straps.
   clock-to-output arcs nominal. A top must derate the block instance by 5%
   on cell delays and must not derate its checks (run R24).
 - The reset inputs' bound is not in the views (section 4).
-- On the layout of run R33 the views compare with sign-off within 4.7 ps at
-  every other port, at SS and FF. The largest difference is the setup of
-  ``upd_data[31]``, 4.7 ps less in the view at both corners. The fast view
-  now gives ``cpl_ready`` 0.5 ps less hold than sign-off, where it gave
-  12.1 ps less on the R29 layout. The shift mode and the typical corner
-  were not compared.
-- On the layout of release 1.2 (run R39) the views compare with sign-off
-  within 5 ps at every port but the two resets and ``upd_data[49]``. That
-  port drives 90 um of wire to its first buffer, and its view lumps the
-  wire into the pin: the view gives it 10.6 ps (SS) and 8.2 ps (FF) more
-  input hold, and 10.0 and 8.9 ps less input setup, than sign-off. A top
-  must take 10.6 ps off the hold slack that the view gives at that port,
-  or time it from the block's netlist and SPEF. A spare buffer at the pin
-  brings the port within 5 ps in a study of five patch lines (run R42),
-  which a later metal change can apply.
+- On the layout of release 1.3 (run R51) the views compare with sign-off
+  within 5 ps at every port but the two resets and six inputs:
+  ``hdr1_data[51]``, ``upd_data[22]``, ``upd_data[65]``, ``upd_data[71]``,
+  ``upd_data[75]`` and ``cpl_ready``. These drive a repair buffer up to
+  146 um inside the core, not a buffer at their pin, and the views lump
+  that wire into the pin. The largest differences are 11.2 ps more input
+  hold in the view at ``hdr1_data[51]`` (SS), 9.2 ps more at
+  ``upd_data[71]`` (FF), 12.5 ps less input setup at ``hdr1_data[51]``
+  (SS) and 6.0 ps less input hold at ``cpl_ready`` (SS). A top must take
+  12 ps off the hold slack that the views give at these six ports, or time
+  them from the block's netlist and SPEF. Outputs agree within 1.1 ps. The
+  shift mode and the typical corner were not compared.
+- On the layout of release 1.2 (run R39) the views compared with sign-off
+  within 5 ps at every port but the two resets and ``upd_data[49]``
+  (10.6 ps), whose first buffer a repair had moved 90 um into the core.
 - Every figure that rests on the SRAMs' views, including power and drop, is
   an estimate. The items that remain open stand in the README.
 
 11 Register change in release 1.2
 =================================
+
+Release 1.2 made this change in metal alone on the spare cells of its
+base. From release 1.3 on it is in the RTL, with the same register map and
+behaviour, and no spare cell is used.
 
 Release 1.2 adds the uncorrectable-error alarm in bit 1 of ``ECC_ALARM``
 (0x21). Every other register, address, reset value and bit keeps its meaning.
@@ -202,7 +216,7 @@ Release 1.2 adds the uncorrectable-error alarm in bit 1 of ``ECC_ALARM``
 table compares what software sees in the register.
 
 ====  ============================  =============================================
-Bit   Release 1.1                   Release 1.2
+Bit   Release 1.1                   Releases 1.2 and 1.3
 ====  ============================  =============================================
 0     correctable-error alarm       unchanged
 1     reads 0, writes ignored       uncorrectable-error alarm, set when
@@ -223,11 +237,12 @@ cycle of an error, stand in the Interface, section 10.4.
 
 From release 1.2 on, the layout holds 83 groups of spare cells for later
 changes of function in metal alone. Each group stands in one row, its
-cells side by side, and is placed fixed before the logic. Every logic cell
-lies within 24.3 um of a group centre, and 95% of them within 20.1 um (run
-R36). The groups and their centres are listed in the Spare Cell Groups
-document, which ``make spare-list`` writes from the release layout,
-marking the cells that its patch uses.
+cells side by side, and is placed fixed before the logic. In the
+1,200 MHz layout every logic cell lies within 24.3 um of a group centre,
+95% of them within 20.0 um, and the median is 13.0 um (run R49); no spare
+cell is used. The groups and their centres are listed in the Spare Cell
+Groups document, which ``make spares SPARE_LIST=doc/spare_groups.rst``
+writes from the final layout.
 
 Each group holds the cells below, named ``spare_NNN_ROLE`` after the group
 number and the role.
@@ -248,12 +263,10 @@ flop        SDFHx1_ASAP7_75t_R        D on ``spare_NNN_low``, clock on an ungate
 The flop has no reset, so a register built from it takes a synchronous
 reset from the gates. Its output QN drives the next scan input of its
 chain, and a change may load it further. The ring registers lie within
-16.7 um of a group, so no group stands in the ``ring_clk`` domain.
+16.5 um of a group (run R49), so no group stands in the ``ring_clk`` domain.
 
-A change is written as a patch file in ``eco/``, one connection a line:
-``break INSTANCE PIN`` takes a pin off its net, and ``make INSTANCE PIN NET``
-puts it on a net, which is created if it is new. The patch stage lifts the
-repair guard from the spare cells that it touches, routes the changed nets
-again on the routed base and leaves every cell in place. ``make
-metal-only`` then holds the result to the base. Release 1.2 uses cells of
-groups 004, 005, 015 and 016.
+Release 1.2 wrote its change as a patch file, one connection a line,
+applied by a patch stage on the routed base and held to the base by a
+metal-only check; those stand in its own commit. The 1,200 MHz grade is a
+new layout of every mask and has no patch stage, so a later change in
+metal alone on it needs that stage again.
