@@ -248,40 +248,42 @@ of the SRAMs are the block's tightest, while they have hold to spare, and
 paths into the SRAMs have setup to spare but need about 50 ps of hold. The
 lead moves slack from the second kind to the first and saves most of the
 hold cells that the SRAM data inputs took. Clock gates sit above their
-registers in the tree, so they arrive earlier by design.
+registers in the tree, so they arrive earlier by design. Releases 1.0 to
+1.2 built that lead; the layout of release 1.3 does not, because its tree
+builder runs without the option that builds it, and its ECO mends the
+SRAM inputs' hold with cells instead (an open item of that release).
 
 ``ring_clk`` enters in the same pin window and gets its own small tree at
 the ring node, in the same channel.
 
 The table gives the arrival of each clock at its sinks on the routed layout
-of run R33, timed one corner at a time on the extraction that sign-off
-makes (``make clock-figures``). Skew is the spread from the earliest to the
-latest sink of a class. The port-register offset is the largest distance of
-a register on a port path from the mean arrival of all registers of that
-clock, which sign-off holds within 5% of the period or 30 ps.
+of run R51 (release 1.3), timed one corner at a time on the extraction that
+sign-off makes (``make clock-figures``). Skew is the spread from the
+earliest to the latest sink of a class. The port-register offset is the
+largest distance of a register on a port path from the mean arrival of all
+registers of that clock, which sign-off holds within 5% of the period or
+30 ps.
 
 =========  ======  ===============  =====  ============  =========  =========
 Clock      Corner  Sinks            Count  Range (ps)    Mean (ps)  Skew (ps)
 =========  ======  ===============  =====  ============  =========  =========
-core_clk   SS      registers        23764  396.7-425.4   409.5      28.7
-core_clk   SS      SRAM clock pins  34     361.9-382.7   374.2      20.8
-core_clk   SS      clock gates      145    243.2-381.1   317.2      137.9
-core_clk   SS      port registers   957    396.7-418.3   406.8      21.7
-core_clk   FF      registers        23764  238.4-264.2   247.4      25.8
-core_clk   FF      SRAM clock pins  34     217.3-236.1   228.1      18.8
-core_clk   FF      port registers   957    238.5-256.5   246.0      18.1
-ring_clk   SS      registers        156    134.8-138.2   136.9      3.3
-ring_clk   SS      port registers   102    134.8-137.5   136.9      2.6
-ring_clk   FF      registers        156    78.5-81.6     79.7       3.1
-ring_clk   FF      port registers   102    78.5-80.1     79.5       1.6
+core_clk   SS      registers        23848  364.8-397.9   378.1      33.1
+core_clk   SS      SRAM clock pins  34     374.2-387.8   382.1      13.6
+core_clk   SS      clock gates      145    216.9-350.7   292.7      133.8
+core_clk   SS      port registers   958    369.3-387.6   376.7      18.2
+core_clk   FF      registers        23848  218.8-247.7   228.9      29.0
+core_clk   FF      SRAM clock pins  34     228.1-239.2   233.4      11.2
+core_clk   FF      port registers   958    221.0-238.0   228.8      17.0
+ring_clk   SS      registers        156    129.3-132.9   130.2      3.6
+ring_clk   SS      port registers   103    129.3-132.1   130.1      2.8
+ring_clk   FF      registers        156    72.8-76.5     74.2       3.7
+ring_clk   FF      port registers   103    72.8-74.8     73.5       2.0
 =========  ======  ===============  =====  ============  =========  =========
 
-The largest port-register offset is 12.8 ps at SS and 9.1 ps at FF for
-``core_clk``, and 2.0 ps and 1.2 ps for ``ring_clk``. The SRAM lead comes
-out as 35.3 ps at SS and 19.3 ps at FF against the register mean. Between
-R29 and R33 both macro bands turned their read data to the spine, which put
-the SRAM clock pins at the die edges, and the mean insertion of the
-registers at SS rose from 398.1 ps to 409.5 ps.
+The largest port-register offset is 9.5 ps at SS and 9.1 ps at FF for
+``core_clk``, and 1.9 ps and 1.4 ps for ``ring_clk``. The SRAM clock pins
+arrive 4.0 ps after the register mean at SS and 4.5 ps after it at FF,
+where R33 had them 35.3 ps and 19.3 ps ahead.
 
 5.3 Crossings
 -------------
