@@ -278,3 +278,57 @@ M5    An uncorrectable target context under an open message takes     ``test=res
       its identifier out of service until core reset.
 U1    An update waits at most 8 header cycles behind one pipe.        ``test=update``
 ====  ==============================================================  ==========================
+
+7 Speed-grade review
+====================
+
+Release 1.3 asked for a new layout of every mask at 1,200 MHz with the
+function of release 1.2 in the RTL. The findings below came from timing
+the 1.2 base at 833 ps, from the layouts at 1,200 MHz and from the review
+of 1.2 (E3, E4, E8, E9). Each was settled or listed by the run named
+beside it.
+
+====  ========  ============================================  ==========================================  ==============================
+Id    Severity  Failing case                                  Outcome                                     Run
+====  ========  ============================================  ==========================================  ==============================
+G1    high      ``cpl_ready`` drove the enable of the         The gate now opens whenever the queue       R43: -8.6 ps, 1 of 51,270
+                completion beat's clock gate, whose clock     holds a beat, and ``cpl_ready`` selects     endpoints; R45: -22.7 ps;
+                arrives 175 ps ahead of the registers: the    the new or the held beat at the beat        R51: +57.2 ps at SS
+                1.2 base misses 833 ps there alone.           registers. Same function and latency;
+                                                              bench, coverage and mutants pass.
+G2    medium    Building that gate's clock late grew the      With G1 the tree builds no late gate:       R45; R46; R48 and R49: 1,626
+                ``core_clk`` tree to 3,757 buffers in 13 to   1,626 buffers in 8 to 10 levels, skew       buffers, skew 22.1 ps
+                16 levels (R45). Copying clock gates cut it   22.1 ps, without copies, so every
+                to 1,278 (R46), but the equivalence proof     register of the netlist is one of the
+                could not pair the copies and stopped         RTL; the copying hook is removed.
+                undecided.
+G3    medium    In the 1.2 base the global-route repair       Each port's net to its buffer is kept       R51: not settled. 36
+                replaced ``upd_data[49]``'s input buffer by   from repair (Flow Notes, 3.4). The          input ports drive a
+                one 90 um inside the core, and the views      placement stage's timing repair still       repair buffer 3.5 to
+                timed the port 10.6 ps apart from sign-off    replaced the buffer itself at 36 inputs     146 um from the pin; the
+                (E8, E9).                                     by one further in: the kept net does not    views differ by 5.2 to
+                                                              keep its buffer. Open; the next layout      12.5 ps at 6 of them
+                                                              must keep the buffer cell as well.
+G4    medium    The layer values were fitted to the layout    The values are fitted to sign-off's         R45 to R49; Flow Notes, 3.4
+                tool's extraction and their C scaled by       extraction of R44's route, the first at
+                0.90 (E4).                                    1,200 MHz, in one step, with no scale.
+G5    medium    The ECO's second hold round timed the         Every hold round times sign-off's           R49: one round, worst
+                layout tool's extraction and left SRAM        extraction; up to three rounds. Seven       +2.08 ps by the ECO, +1.0
+                write-data ends under its 2 ps margin at      ends still lie under 2 ps at sign-off,      ps at sign-off (FF); 7
+                sign-off (E3).                                which the ECO read at 2.08 ps or more:      ends listed in R49,
+                                                              the gap is between the two timers.          section 5
+G6    low       Without copied gates the ECO adds 1,587       Kept for 1.3: 1,924 hold cells in all,      R48, R49, R50; listed
+                hold cells, 1,533 of all hold cells at        within 3,500. Cause: the removed hook
+                macro pins, against 83 with copies (R46).     also set the tree builder's latency
+                                                              option, so the SRAM clock pins lost the
+                                                              lead of the earlier releases. Restored
+                                                              alone, 811 hold cells (218 at macro
+                                                              pins) but 36 um2 more area; that trial
+                                                              was not signed off.
+G7    low       The sign-off records of R36 and R39 gave no   ``make worst-paths`` times sign-off's       R51
+                worst paths.                                  layout and extraction one corner to a
+                                                              session, with its libraries and
+                                                              on-chip variation, and gives the ten
+                                                              worst setup paths by group and the five
+                                                              worst hold ends.
+====  ========  ============================================  ==========================================  ==============================

@@ -127,5 +127,5 @@ The ten worst setup paths of each group at SS on the placement estimate
 ==========
 
 The completion beat's select moves from the clock gate's enable to the
-beat registers' data (``1d9d4a5``; design review, section 7, S1), and the
+beat registers' data (``1d9d4a5``; design review, section 7, G1), and the
 flow settings of R45 stay. R46 builds that RTL.

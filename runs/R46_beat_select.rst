@@ -12,7 +12,7 @@ R46 The beat select at the registers (R46 and R47)
 R46 is ``make final`` on 8 threads at ``04d9ef6``: the RTL change of
 ``1d9d4a5`` (the completion beat's clock gate opens whenever the queue
 holds a beat, and ``cpl_ready`` selects the new or the held beat at the
-registers; design review, section 7, S1), the flow settings of R45, and a
+registers; design review, section 7, G1), the flow settings of R45, and a
 tool hook that lets the tree builder copy clock gates next to their
 registers. It ran first in an earlier session and again in this one,
 from an empty build folder, with the same figures at every stage, so the

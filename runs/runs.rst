@@ -40,6 +40,18 @@ study layout, the release with a spare buffer at one input pin, with the
 sign-off command's timing checks alone; its row gives their slack and the
 patch stage's router markers.
 
+R43 to R52 belong to the 1,200 MHz grade (release 1.3). R43 timed the 1.2
+base's layout at 833 ps with the sign-off command's timing checks alone;
+its row gives the one failing endpoint. R44 and R45, first layouts at
+1,200 MHz, ran in a session whose builds were lost with its machine, and
+their rows give the figures noted then; R45's record is R44's. R47 is the
+project's checks on R46's build. R48 built the flow without copied clock
+gates; R49 signs off that flow from a clean checkout with ``--record``, R51
+is the ``--release`` run on a fresh build of the commit that holds R49's
+record, and R52 drew further DRC windows on R51's build. R50 is
+a trial of R49's flow with the tree builder's latency option restored,
+judged at the ECO and not signed off.
+
 .. table:: Runs of the flow
 
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
@@ -88,4 +100,14 @@ patch stage's router markers.
    R40  3     release run      +67.0     0         +1.5       0         0    17724  R40
    R41  3     DRC windows      --        --        --         --        --   --     R41
    R42  3     timing (study)   +67.0     0         +1.5       --        0    17724  R42
+   R43  3     timing (study)   -8.6      -8.6      --         --        0    17724  R43
+   R44  3     detailed route   +12.8     --        --         --        --   --     R44
+   R45  3     ECO              -22.7     --        --         --        --   --     R44
+   R46  3     ECO              +30.4     0         +2.1       0         0    17732  R46
+   R47  3     checks           --        --        --         --        --   --     R46
+   R48  3     ECO              +51.1     0         +2.1       0         0    17770  R48
+   R49  3     full sign-off    +51.0     0         +1.0       0         0    17770  R49
+   R50  3     ECO (trial)      +51.1     0         +2.1       --        --   17807  R50
+   R51  3     release run      +51.0     0         +1.0       0         0    17770  R51
+   R52  3     DRC windows      --        --        --         --        --   --     R52
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
