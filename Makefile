@@ -373,7 +373,7 @@ spares-bad: $(SPARE_LAYOUT)
 	fi
 
 early: $(BUILD)/place/place.def
-	signoff run signoff/$(BLOCK).toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 CHECK_DEF ?= $(BUILD)/place/place.def
 check-floorplan: $(CHECK_DEF)
