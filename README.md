@@ -49,8 +49,12 @@ DEF and netlist have the same content as R49's. R52 began 12 further DRC
 draws on R51's GDS; four finished, all clean, and eight were not made
 (Status). R50 is a trial of the flow with one tree
 option restored, judged at the ECO and not signed off (Status). The
-commits after `1aad4ef` change documents, records, the pending list and
-`make` targets that only read a build; none changes the layout.
+commits after `1aad4ef` change documents, records, the pending list,
+`make` targets that only read a build, and the configuration that
+`make early` reads, which named a file that release 1.3 had renamed and
+failed CI's flow step; none changes the layout. The test command,
+`make ci`, then passed all three of its steps on a clean checkout of
+`d92300f` with an empty build folder and an empty `HOME` (24 minutes).
 
 ## Targets and results
 
