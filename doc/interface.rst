@@ -279,9 +279,11 @@ last     epsn + 1, open = 0. The message context is read, the result takes its
 
 A result's cq and pool come from the SRQ context, and its srqn from the
 header, for only and first packets. For middle and last packets all three
-come from the message context. The key comes from the target context. After
-an uncorrectable message-context read, the result's offset, srqn, cq and pool
-are not specified.
+come from the message context. The key comes from the target context. A
+completion takes cq, qpn and srqn from the message context for a last
+packet, and from the header and its SRQ context for an only packet or a
+failed message. After an uncorrectable message-context read, the result's
+offset, srqn, cq and pool are not specified.
 
 A message context that reads back with an uncorrectable error, or with failed
 set, makes the result's error bit 1. A middle packet then writes the context
@@ -359,7 +361,7 @@ Identifiers exhausted                                  First packets NOMSG until
 Completion backpressure                                Only and last packets CREDIT once the credits
                                                        are taken, other kinds unaffected.
 Headers during reset and the sweep                     INIT; no result, defer or completion is valid
-                                                       while core_rst_n is low.
+                                                       while the core is in reset (section 9).
 =====================================================  =============================================
 
 6 Completions
@@ -378,8 +380,8 @@ slot valid bits are 0 and the other bits of ``cpl_data`` are not specified.
 
 An update is taken into the update register in a cycle *a* in which
 ``upd_valid`` and ``upd_ready`` are high. ``upd_ready`` then stays low until
-the update has passed the pipes, and rises 16 cycles after its slot cycle at
-the latest. Updates of op 2 and 3 are taken and dropped, and are not
+9 cycles after its slot cycle at the earliest, and rises 16 cycles after it
+at the latest. Updates of op 2 and 3 are taken and dropped, and are not
 counted.
 
 The update is placed between two header cycles. It is first considered
@@ -428,7 +430,8 @@ The rules below are exact, because they decide WBUF.
 - Read: a live header at stage 3 in cycle *c* that matches, by qpn, an entry
   in use at the start of *c* or a live header in stages 4 to 8 takes its
   context from there and does not read its bank. Any other live header reads
-  its bank at stage 4 in cycle *c* + 1.
+  its bank at stage 4 in cycle *c* + 1. Only live headers read the SRQ
+  context, at stage 4.
 - Write: at the end of stage 8, an accepted header or an update writes its
   new context into the buffer. Entries drained in that cycle are removed
   first. If an entry of the same qpn remains, its data is replaced, else a new
@@ -443,19 +446,19 @@ The message unit has a write buffer of 8 entries. The rules below are exact,
 because they decide MCWBUF.
 
 - Reservation: an accepted first or middle packet reserves an entry at stage
-  7, and holds it until its write drains. A first or middle packet at stage 7
-  is deferred MCWBUF when the entries in use or reserved at the start of the
-  cycle, plus one for an accepted lane 0 in the same cycle, come to 8. An
-  entry that drains in that cycle still counts.
-- Read: a middle or last packet accepted at stage 7 in cycle *c* does not read
-  its bank when its identifier matches an entry in use at the start of *c*,
-  or an accepted first or middle packet in stage 8 or 9 in cycle *c*. It then
-  takes the word from there. Any other accepted middle or last packet reads
-  its bank at stage 8.
+  7, and holds it until its write drains. A first or middle packet at stage
+  7 is deferred MCWBUF when the entries in use or reserved at the start of
+  the cycle, plus one for a first or middle packet accepted on lane 0 in the
+  same cycle, come to 8. An entry that drains in that cycle still counts.
+- Read: a middle or last packet accepted at stage 7 in cycle *c* does not
+  read its bank when its identifier matches an entry in use at the start of
+  *c*, or an accepted first or middle packet in stage 8 or 9 in cycle *c*.
+  It then takes the word from there. Any other accepted middle or last
+  packet reads its bank at stage 8.
 - Write: the write of a first or middle packet enters the buffer at the end
-  of stage 10. Entries drained in that cycle are removed first. If an entry of
-  the same identifier remains, its data is replaced and the new reservation is
-  released.
+  of stage 10. Entries drained in that cycle are removed first. If an entry
+  of the same identifier remains, its data is replaced and the new
+  reservation is released.
 - Drain: in each cycle, each bank that is not read writes its oldest entry
   into the macro, and that entry is free from the next cycle.
 
@@ -471,7 +474,7 @@ granted identifiers of different banks. Which free identifier is granted is
 not specified. A first packet is never deferred NOMSG while each bank has 16
 or more free identifiers, and always when no identifier is free. In between,
 NOMSG depends on the identifier queues and is not specified. An identifier
-freed by a header decided in cycle *c* can be granted from cycle *c* + 2.
+freed in cycle *c* is free, and can be granted, from cycle *c* + 2.
 
 8.4 Completion credits
 ----------------------
@@ -486,20 +489,22 @@ for decisions in cycle *p* + 3 and later.
 
 ``ECC_CORRECTED`` counts each macro read by a header, at stage 4 or stage 8,
 whose data had a correctable error. The read that a target-context update
-makes of the word it replaces is not counted when its error is correctable. A
-middle or last packet that reads its bank but takes the word of a write that
-was still in stage 10 is not counted either. ``ECC_UNCORRECTED`` counts each header
-deferred with ECC, each message-context read that had an uncorrectable error,
-and each target-context update whose replaced word had one. A header that
-takes its context from the write buffer or from an earlier header reads no
-macro, but it inherits an uncorrectable error that the earlier header found.
+makes of the word it replaces is not counted when its error is correctable.
+A middle or last packet that reads its bank but takes the word of a write
+that was still in stage 10 is not counted either. ``ECC_UNCORRECTED`` counts
+each header deferred with ECC, each message-context read that had an
+uncorrectable error, and each target-context update whose replaced word had
+one. A header that takes its context from the write buffer or from an
+earlier header reads no target-context macro, but it inherits an
+uncorrectable error that the earlier header found.
 
 9 Reset and initialisation
 ==========================
 
 Each reset is synchronised in its own domain and applied synchronously. The
 core is in reset from 3 to 5 ``core_clk`` cycles after ``core_rst_n`` falls
-until 3 to 5 cycles after it rises.
+until 3 to 5 cycles after it rises. Each reset must be held low for at least
+16 ns, two ``ring_clk`` cycles.
 
 While the core is in reset, headers are ignored and produce no defer,
 ``upd_ready`` is low, and ``res*_valid``, ``dfr*_valid`` and ``cpl_valid`` are
@@ -516,14 +521,15 @@ sweep ends, 256 cycles after the core leaves reset, and every header from
 then on is decided by the other rules.
 
 The ring node is in reset from at most 4 ``ring_clk`` cycles after
-``ring_rst_n`` falls until at most 4 cycles after it rises. A reset of
+``ring_rst_n`` falls until at most 4 cycles after it rises. Flits that reach
+the node while it is in reset are dropped. A reset of
 ``ring_rst_n`` alone abandons any register access in flight,
 clears the ring registers, and leaves the core running. A core-register
 access that the core side was serving is completed there and its
 acknowledge is dropped. A reset of ``core_rst_n`` alone leaves the ring node
 running: while the core is in reset or sweeping, seen through a synchroniser
-on ``ring_clk``, every access to a core register is answered at once with
-status error.
+on ``ring_clk``, every access to a core register is answered with status
+error within 4 ``ring_clk`` cycles, as a ring register is.
 
 10 Register ring
 ================
@@ -533,11 +539,12 @@ status error.
 
 The node forwards every flit to ``ring_out`` two ``ring_clk`` cycles later,
 through its pin registers, except a request whose node field equals the
-parameter ``RING_NODE`` (0 by default). The node takes such a request and sends an empty slot in its place.
-When the access is done, the node sends the response, with the request's
-address and node, in the first cycle in which it would otherwise send an
-empty slot. A request for this node that arrives while another is in progress
-is turned in place into a response with status busy.
+parameter ``RING_NODE`` (0 by default). The node takes such a request and
+sends an empty slot in its place. When the access is done, the node sends
+the response, with the request's address, node and write bit, in the first
+cycle in which it would otherwise send an empty slot. A request for this
+node that arrives while another is in progress is turned in place into a
+response with status busy.
 
 Registers in the ring domain answer within 4 ``ring_clk`` cycles. Core
 registers are reached through a request and acknowledge handshake and answer
@@ -563,7 +570,8 @@ state can show a combination that the core never had.
 Address  Name                    Domain  Access  Function
 =======  ======================  ======  ======  ============================================
 0x00     ``ID``                  ring    RO      0x5258_01NN, NN = PIPES
-0x01     ``STATUS``              ring    RO      bit 0 core_in_reset, bit 1 init_done
+0x01     ``STATUS``              ring    RO      bit 0 core_in_reset, bit 1 init_done, bits 31:2
+                                                 reserved
 0x10     ``HDR_ACCEPTED``        core    RW      headers accepted
 0x11     ``HDR_DEFERRED``        core    RW      headers deferred
 0x12     ``CPL_SENT``            core    RW      completion slots sent
@@ -579,16 +587,16 @@ Address  Name                    Domain  Access  Function
 --------------------
 
 ``ECC_INJECT`` bits 1:0 select the store (0 target contexts, 1 SRQ contexts,
-2 message contexts, 3 none), bit 2 selects a double-bit error (0 single), and
-bit 3 arms the injection. Exactly one write of the selected store after the
-arming inverts code word bit 0, and bit 1 too for a double-bit error, and the
-block then clears bit 3. For target contexts this is the first write-back
-decided after the arming, for message contexts the next message-context
-write, and for SRQ contexts the next SRQ update, whose copy in every pipe is
-written with the error. In an idle block it is the next write of the store.
-With traffic running, which word takes the error is free. Only reads of the
-macro see the error, and a header that takes the word from a write buffer
-sees it without the error.
+2 message contexts, 3 none), bit 2 selects a double-bit error (0 single),
+and bit 3 arms the injection. Exactly one write of the selected store after
+the arming inverts code word bit 0, and bit 1 too for a double-bit error,
+and the block then clears bit 3. Bits 31:4 are reserved. For target contexts
+this is the first write-back decided after the arming, for message contexts
+the next message-context write, and for SRQ contexts the next SRQ update,
+whose copy in every pipe is written with the error. In an idle block it is
+the next write of the store. With traffic running, which word takes the
+error is free. Only reads of the macro see the error, and a header that
+takes the word from a write buffer sees it without the error.
 
 Errors are counted as section 8.5 states. A correctable error is corrected
 in the header's use of the word, and the word is corrected in the macro by
@@ -605,7 +613,8 @@ which it writes 0 unchanged. The bits are listed below.
 Bit   Alarm          Set by
 ====  =============  =============================================================
 0     correctable    counted errors that carry ``ECC_CORRECTED`` from below
-                     ``ECC_THRESHOLD`` to or above it
+                     ``ECC_THRESHOLD`` to or above it, set in the cycle after the
+                     one in which the crossing error is counted
 1     uncorrectable  an error counted by ``ECC_UNCORRECTED``, from any store, in the
                      ``core_clk`` cycle in which it is counted
 31:2  reserved
@@ -616,6 +625,7 @@ has no effect.
 
 When a set and a clear of one bit fall in the same cycle, the set wins and
 the bit reads 1. A write of ``ECC_CORRECTED`` or ``ECC_THRESHOLD`` never sets
+bit 0. Errors counted in the cycle of a write of ``ECC_THRESHOLD`` do not set
 bit 0. A write of ``ECC_UNCORRECTED`` drops the errors of its own cycle from
 the count, as every counter write does, so these errors do not set bit 1, and
 the write itself never sets it. A core reset clears both bits, and a ring
