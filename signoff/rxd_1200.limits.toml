@@ -8,7 +8,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 160000                      # ceiling, twice the 80,000 planned
+cells = 80000                       # planned size (the size check allows 1.5 times it)
 
 [limits]
 ir_drop_pct = 2.0
