@@ -308,8 +308,7 @@ Code  Name      Rule
                 cycle. Either lane, when a context update takes its slot (section 7).
 3     WBUF      The pipe's target-context write buffer has no free entry (section 8.1).
 4     DEP       The header of the same qpn presented one cycle earlier passed the
-                checks of codes 5 to 8 and was then deferred with a code above 8, or
-                was itself deferred with code 4.
+                checks of codes 5 to 8 and was then deferred with a code above 8.
 5     ECC       The target or SRQ context read back with an uncorrectable error.
 6     DOMAIN    Target context or SRQ context not valid, or their domains differ.
 7     PSN       psn is not the target context's epsn.
@@ -345,6 +344,9 @@ Back-to-back headers of one qpn                        The later one sees the ea
                                                        as if they had been processed one at a time.
 Later header when the earlier one was deferred at      DEP, when the earlier one passed the pipe's
 stage 7 one cycle ahead                                checks. The transport resends both in order.
+Header one cycle behind a DEP header                   Decided by the other rules, on the context it
+                                                       would see if neither header ahead of it had
+                                                       been presented.
 Both lanes middle or last, one message bank            Lane 1 MCBANK.
 Both lanes first packets                               Both are granted, from different banks.
 Update racing a header on the same qpn                 The update takes effect between two headers:

@@ -125,6 +125,11 @@ the headers were processed one at a time, except where DEP applies.
   its new context directly. This is the only speculative source, because
   that header has not been decided yet. Its outcome is known at the next
   decision, where DEP defers the later header if the earlier one failed.
+  When the stage-7 header's own context rests on the stage-8 header passing
+  and the stage-8 header is not accepted, the stage-7 header is deferred
+  DEP, and the stage-6 header takes the stage-8 header's outgoing context
+  in its place. A DEP defer thus costs only the header right behind the
+  deferred one.
 - Otherwise the corrected macro word is used.
 
 When two sources hold the qpn, the younger header wins: at stage 6 the
@@ -149,10 +154,10 @@ started from. A header or update at stage 7 whose qpn matches a live entry of
 the record takes its starting open state and identifier from it. After an
 accepted header this is the entry's new state, which hands the granted
 identifier to a middle packet one cycle behind its first packet. After a
-header deferred with codes 5 to 8 it is the entry's corrected starting
-state. After a header deferred speculatively (above code 8 after passing the
-pipe's checks, or with DEP) a header is deferred DEP, and an update frees the
-identifier of the entry's corrected starting state.
+header deferred with codes 5 to 8, or with DEP, it is the entry's corrected
+starting state. After a header deferred above code 8 after passing the pipe's
+checks, a header is deferred DEP, and an update frees the identifier of the
+entry's corrected starting state.
 
 3.3 Message-context forwarding
 ------------------------------
@@ -441,7 +446,10 @@ Question                                            Decision
 ==================================================  ==============================================
 Later header or update forwarded from a header      DEP defer of a header, from the previous
 that is then deferred at stage 7                    cycle's record. Its context is taken again
-                                                    from stage 8 on the way into stage 8.
+                                                    from stage 8 on the way into stage 8. The
+                                                    header behind a DEP header takes the
+                                                    stage-8 context at stage 6, so no DEP
+                                                    defer passes on to it
 Header or update one cycle behind a first packet    Takes the granted identifier from the record
 Forwarding sources that hold the same qpn           The younger header wins
 Packet kind against the open state                  STATE defer for a mismatch, so a stream can

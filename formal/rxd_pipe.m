@@ -39,8 +39,10 @@ type
     known    : boolean;
     read     : boolean;
     start    : context_t;
+    checked  : context_t;
     srq      : 0..1;
     bypass   : boolean;
+    spec     : boolean;
     passed   : boolean;
     first    : boolean;
     next     : context_t;
@@ -94,6 +96,13 @@ begin
   if !a.open then return true; end;
   if isundefined(a.msg) | isundefined(b.msg) then return false; end;
   return a.msg = b.msg;
+end;
+
+-- The fields that the checks of codes 5 to 8 read. The identifier is not
+-- among them, and a speculative context does not hold it yet.
+function same_checked(a : context_t; b : context_t) : boolean;
+begin
+  return a.version = b.version & a.open = b.open;
 end;
 
 -- target-context entries: headers and target-context updates
@@ -279,8 +288,7 @@ begin
       decision.outcome := ACCEPTED;
       reference[q] := e7.next;
     else
-      if previous.valid & previous.qpn = q &
-         (previous.outcome = DEFERRED | previous.outcome = DEPENDENT) then
+      if previous.valid & previous.qpn = q & previous.outcome = DEFERRED then
         cover "header deferred DEP" true;
         decision.outcome := DEPENDENT;
       elsif !e7.passed then
@@ -297,6 +305,9 @@ begin
           assert same(e7.start, reference[q]) "header saw a stale target context";
         end;
         assert e7.srq = reference_srq "header saw a stale SRQ context";
+        if !e7.checked.broken then
+          assert same_checked(e7.checked, reference[q]) "header checked against a stale target context";
+        end;
       end;
 
       if decision.outcome = ACCEPTED then
@@ -311,22 +322,35 @@ begin
     end;
   end;
 
-  -- stage 6 bypass, capture and checks
+  -- stage 6 bypass, capture and checks. A stage-7 header whose context
+  -- rests on the stage-8 header passing (spec) is deferred DEP when that
+  -- header is not accepted, so the entry behind it takes the stage-8
+  -- header's outgoing context in place of the stage-7 one.
   if e6.valid & e6.what != SRQ_UPDATE then
     if e7.valid & e7.what != SRQ_UPDATE & e7.qpn = e6.qpn then
-      e6.start := stage[7].next;
+      if stage[7].what = HEADER & stage[7].spec & !e8.accepted then
+        cover "header behind a DEP header takes the stage-8 context" true;
+        e6.start := outgoing;
+        e6.spec := false;
+      else
+        e6.start := stage[7].next;
+        e6.spec := e6.what = HEADER & stage[7].what = HEADER & stage[7].passed;
+      end;
       e6.known := true;
       e6.bypass := true;
     elsif targets(e8, e6.qpn) then
       e6.start := outgoing;
       e6.known := true;
       e6.bypass := false;
+      e6.spec := false;
     else
       e6.bypass := false;
+      e6.spec := false;
     end;
     assert e6.known "no target context at stage 6";
 
     if e6.what = HEADER then
+      e6.checked := e6.start;
       e6.first := false;
       e6.next := e6.start;
       if e6.start.broken | check = 0 then
@@ -503,6 +527,8 @@ begin
   end;
   if stage[8].valid then
     undefine stage[8].bypass;
+    undefine stage[8].spec;
+    undefine stage[8].checked;
     undefine stage[8].first;
     undefine stage[8].passed;
     undefine stage[8].srq;

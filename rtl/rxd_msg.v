@@ -170,7 +170,8 @@ module rxd_msg #(
     // ------------------------------------------------------------------------
 
     // One entry per lane for the items that were live in the pipes: the qpn,
-    // whether a header behind it is DEP, and the open state and identifier
+    // whether a header behind it is DEP (it passed the pipe's checks, was not
+    // itself DEP, and was not accepted), and the open state and identifier
     // that it handed on. That is its new state if it was accepted and its
     // corrected starting state otherwise, so the correction chains.
     reg [1:0]  record_valid;
@@ -423,7 +424,7 @@ module rxd_msg #(
     end
 
     wire [1:0] record_next_valid = {live1 | item1_update, live0};
-    wire [1:0] record_next_dep   = {live1 & ~accept1 & (checked1 | dep1), live0 & ~accept0 & (checked0 | dep0)};
+    wire [1:0] record_next_dep   = {live1 & ~accept1 & checked1 & ~dep1, live0 & ~accept0 & checked0 & ~dep0};
 
     always @(posedge clock) begin
         record0_qpn    <= qpn0;

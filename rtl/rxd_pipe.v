@@ -150,6 +150,7 @@ module rxd_pipe #(
     reg [CONTEXT_WIDTH-1:0] stage7_advanced;
     reg                     stage7_passed;
     reg                     stage7_capture7;
+    reg                     stage7_speculative;
 
     reg                     stage8_live;
     reg                     stage8_lane1;
@@ -787,12 +788,19 @@ module rxd_pipe #(
     // ahead of it.
     wire stage6_capture = stage6_capture6 & ~stage6_bypass6;
 
+    // A stage-7 header whose context rests on the stage-8 header passing was
+    // checked against a wrong context when that header is not accepted, and
+    // the message unit defers it DEP. The header behind it then takes the
+    // stage-8 header's outgoing context, as if neither had been presented.
+    wire stage6_repair  = stage6_bypass6 & stage7_speculative;
+
     // starting context
 
     wire [CONTEXT_WIDTH-1:0] stage6_base  = stage6_read    ? {tc_uncorrectable, tc_corrected}
                                           : stage6_bypass6 ? stage7_next
                                           : stage6_context;
-    wire [CONTEXT_WIDTH-1:0] stage6_start = stage6_capture ? outgoing : stage6_base;
+    wire                     stage6_taken = stage6_capture | (stage6_repair & ~write_enable);
+    wire [CONTEXT_WIDTH-1:0] stage6_start = stage6_taken ? outgoing : stage6_base;
 
     // ------------------------------------------------------------------------
     // Stage 6: checks and new context
@@ -837,23 +845,24 @@ module rxd_pipe #(
         end
     endfunction
 
-    // A capture from stage 8 depends on the late decision, so the checks and
-    // the new context are formed from both contexts that it can give, and
-    // the decision selects last.
+    // A capture from stage 8, and a repair, depend on the late decision, so
+    // the checks and the new context are formed from each context that they
+    // can give, and the decision selects last.
     wire [3:0] base_check   = check(stage6_base, srq_corrected, srq_uncorrectable, stage6_psn, stage6_kind[1]);
     wire [3:0] accept_check = check({1'b0, write_data}, srq_corrected, srq_uncorrectable, stage6_psn,
                                     stage6_kind[1]);
     wire [3:0] defer_check  = check(stage8_start, srq_corrected, srq_uncorrectable, stage6_psn, stage6_kind[1]);
-    wire [3:0] header_check = ~stage6_capture ? base_check
-                            : write_enable    ? accept_check
-                            : defer_check;
+    wire       stage6_from8   = stage6_capture | stage6_repair;
+    wire [3:0] accepted_check = stage6_capture ? accept_check : base_check;
+    wire [3:0] deferred_check = stage6_from8   ? defer_check  : base_check;
+    wire [3:0] header_check   = write_enable   ? accepted_check : deferred_check;
 
     wire [CONTEXT_WIDTH-1:0] base_advance   = advance(stage6_base, stage6_kind);
     wire [CONTEXT_WIDTH-1:0] accept_advance = advance({1'b0, write_data}, stage6_kind);
     wire [CONTEXT_WIDTH-1:0] defer_advance  = advance(stage8_start, stage6_kind);
-    wire [CONTEXT_WIDTH-1:0] header_advance = ~stage6_capture ? base_advance
-                                            : write_enable    ? accept_advance
-                                            : defer_advance;
+    wire [CONTEXT_WIDTH-1:0] accepted_advance = stage6_capture ? accept_advance : base_advance;
+    wire [CONTEXT_WIDTH-1:0] deferred_advance = stage6_from8   ? defer_advance  : base_advance;
+    wire [CONTEXT_WIDTH-1:0] header_advance   = write_enable   ? accepted_advance : deferred_advance;
 
     // context written by an update
     wire [CONTEXT_WIDTH-1:0] update_next = {1'b0, stage6_word[86:55], 10'd0, 1'b0, stage6_word[54:14]};
@@ -894,6 +903,7 @@ module rxd_pipe #(
             stage7_live     <= 1'b0;
             stage7_update   <= 1'b0;
             stage7_capture7 <= 1'b0;
+            stage7_speculative <= 1'b0;
             ecc_corrected   <= 2'd0;
         end else begin
             item_lane0      <= stage6_valid & ~stage6_lane1;
@@ -902,6 +912,9 @@ module rxd_pipe #(
             stage7_live     <= stage6_live;
             stage7_update   <= stage6_update;
             stage7_capture7 <= stage6_bypass6;
+            // The new context of a stage-7 header that passed is speculative.
+            stage7_speculative <= stage6_bypass6 & ~stage6_update & ~item_update & stage7_passed
+                                & ~(stage6_repair & ~write_enable);
             ecc_corrected   <= {1'b0, tc_event} + {1'b0, srq_event};
         end
     end

@@ -3516,7 +3516,7 @@ package rxd_bench_pkg;
         flush();
         expect_code(tg[0], R_CREDIT, "only packet with no credit");
         expect_code(tg[1], R_DEP, "header one cycle behind a CREDIT defer");
-        expect_code(tg[2], R_DEP, "header one cycle behind a DEP defer");
+        expect_code(tg[2], R_PSN, "header one cycle behind a DEP defer, on the context before both");
         expect_code(tg[3], -1, "first packet with no credit");
         expect_code(tg[4], -1, "middle packet with no credit");
         expect_code(tg[5], R_CREDIT, "last packet with no credit");
@@ -3574,6 +3574,91 @@ package rxd_bench_pkg;
       need(model.stat_code[R_DEP], 10, "DEP defer");
       need(model.stat_item_hits, 100, "context forwarded from a header in flight");
       need(model.stat_buffer_hits, 20, "context taken from the write buffer");
+
+      resend_cases();
+    endtask
+
+
+    // Streams that carry a header of one QP in every cycle, with a transport
+    // that goes back to its oldest unacknowledged packet on every defer. A
+    // defer must not pass from each header to the next for good.
+    task resend_cases();
+      int q;
+      int a;
+      int b;
+      int t;
+      int mark;
+      int dep;
+      int mcwbuf;
+      int base0;
+      int base1;
+      int lens [$];
+
+      // R1: an only packet deferred CREDIT, with 13 more packets of its QP
+      // behind it on lane 0, and the completion port stalled until cycle 20
+      wait_quiet();
+      q = spare_qp(40, 4096, -1);
+      cpl_mode = CPL_LOW;
+      for (int i = 40; i < 4096 && model.credits > 0; i++)
+        if (i != q && usable(i)) begin
+          push0(hdr(i, K_ONLY, model.tc_epsn[i], 64, 64), t);
+          push_gap(2);
+          flush();
+        end
+      if (model.credits != 0)
+        die($sformatf("model: %0d credits left", model.credits));
+      tp.psn[q] = model.tc_epsn[q];
+      tp.lanes[q] = 1;
+      tp.window[q] = 16;
+      for (int m = 0; m < 40; m++)
+        tp.add_packet(q, K_ONLY, 64, 64, 32'(m));
+      dep = model.stat_code[R_DEP];
+      base0 = tp.acked[q];
+      gen_mode = G_STREAMS;
+      mark = cycle;
+      wait_cycles(20);
+      cpl_mode = CPL_HIGH;
+      while (!tp.qp_idle(q) && cycle - mark < 3000)
+        @(core_tick);
+      gen_mode = G_NONE;
+      if (!tp.qp_idle(q))
+        die($sformatf("R1: %0d of 40 packets accepted in 3,000 cycles, %0d DEP defers",
+                      tp.acked[q] - base0, model.stat_code[R_DEP] - dep));
+      wait_quiet();
+      passed($sformatf("R1 resent stream after a CREDIT defer, 40 packets in %0d cycles", cycle - mark));
+
+      // R2: two open messages in two pipes, a middle packet of each on its
+      // own lane in every cycle, which fill the message-context write buffer
+      a = spare_qp(40, 4096, -1);
+      b = a + 1;
+      while (!usable(b) || b % pipes == a % pipes)
+        b++;
+      lens.delete();
+      for (int k = 0; k < 62; k++)
+        lens.push_back(64);
+      tp.psn[a] = model.tc_epsn[a];
+      tp.psn[b] = model.tc_epsn[b];
+      tp.lanes[a] = 1;
+      tp.lanes[b] = 2;
+      tp.window[a] = 16;
+      tp.window[b] = 16;
+      tp.add_message(a, lens);
+      tp.add_message(b, lens);
+      dep = model.stat_code[R_DEP];
+      mcwbuf = model.stat_code[R_MCWBUF];
+      base0 = tp.acked[a];
+      base1 = tp.acked[b];
+      gen_mode = G_STREAMS;
+      mark = cycle;
+      while (!(tp.qp_idle(a) && tp.qp_idle(b)) && cycle - mark < 3000)
+        @(core_tick);
+      gen_mode = G_NONE;
+      if (!(tp.qp_idle(a) && tp.qp_idle(b)))
+        die($sformatf("R2: %0d and %0d of 62 packets accepted in 3,000 cycles, %0d DEP defers",
+                      tp.acked[a] - base0, tp.acked[b] - base1, model.stat_code[R_DEP] - dep));
+      need(model.stat_code[R_MCWBUF] - mcwbuf, 2, "R2 MCWBUF defer");
+      wait_quiet();
+      passed($sformatf("R2 two resent messages past MCWBUF, 62 packets each in %0d cycles", cycle - mark));
     endtask
 
 

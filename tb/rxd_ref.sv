@@ -1128,7 +1128,7 @@ package rxd_ref_pkg;
           int j  = hix(t - 1);
           int lj = pit[j][p];
           if (lj >= 0 && lj < 2 && it_qpn[j][lj] == q && h_cycle[j] == t - 1)
-            if ((it_pass[j][lj] && it_code[j][lj] > 8) || it_code[j][lj] == R_DEP)
+            if (it_pass[j][lj] && it_code[j][lj] > 8)
               code = R_DEP;
         end
 
