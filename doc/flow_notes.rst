@@ -86,7 +86,7 @@ scan_twins scan_masters               plain flop to scan flop, scan flop masters
 scan_enable scan_inputs scan_outputs  enable port, bases of the chain buses                 scan_en, scan_in, scan_out
 scan_domains                          clock port to chain numbers                           core_clk 0 to 14, ring_clk 15
 synchroniser_heads                    name pattern of a synchroniser's first flop           ``*_sync.first_stage*``
-hold_cells                            cells freed for the ECO's hold repair alone           HB1xp67 to HB4xp67, RVT
+hold_cells hold_barred                ECO hold cell; buffers barred in its hold repair      BUFx2, RVT; every other buffer
 signal_layers clock_layers            lowest and highest routing layer                      M2 M7, M4 M7
 route_layer_adjustments               share of tracks left to the detailed router           0.25 on M2 to M4, 0.15 on M5, 0.10 above
 layer_rc                              R (kohm/um) and C (fF/um) of M2 to M7                 fitted to sign-off's extraction of R44

@@ -254,8 +254,7 @@ tie         TIELOx1_ASAP7_75t_R       drives net ``spare_NNN_low``
 nand2_0/1   NAND2x1_ASAP7_75t_R       both inputs on ``spare_NNN_low``, output free
 nor2_0/1    NOR2x1_ASAP7_75t_R        both inputs on ``spare_NNN_low``, output free
 inv_0/1     INVx1_ASAP7_75t_R         input on ``spare_NNN_low``, output free
-buf         BUFx2_ASAP7_75t_R         input on ``spare_NNN_low``, output free
-delay       HB1xp67_ASAP7_75t_R       input on ``spare_NNN_low``, output free
+buf_0/1     BUFx2_ASAP7_75t_R         input on ``spare_NNN_low``, output free
 flop        SDFHx1_ASAP7_75t_R        D on ``spare_NNN_low``, clock on an ungated
                                       ``core_clk`` leaf, SI and SE in a scan chain
 ==========  ========================  ================================================

@@ -253,10 +253,7 @@ of the SRAMs are the block's tightest, while they have hold to spare, and
 paths into the SRAMs have setup to spare but need about 50 ps of hold. The
 lead moves slack from the second kind to the first and saves most of the
 hold cells that the SRAM data inputs took. Clock gates sit above their
-registers in the tree, so they arrive earlier by design. Releases 1.0 to
-1.2 built that lead; the layout of release 1.3 does not, because its tree
-builder runs without the option that builds it, and its ECO mends the
-SRAM inputs' hold with cells instead (an open item of that release).
+registers in the tree, so they arrive earlier by design.
 
 ``ring_clk`` enters in the same pin window and gets its own small tree at
 the ring node, in the same channel.

@@ -11,16 +11,16 @@ set hold_repair_options {}
 hook hold_repair_options
 eco_round {
     repair_timing -setup -setup_margin $eco_setup_margin_ps
-    unset_dont_use $hold_cells
+    set_dont_use $hold_barred
     repair_timing -hold -hold_margin $eco_hold_margin_ps {*}$hold_repair_options
-    set_dont_use $hold_cells
+    unset_dont_use $hold_barred
 }
 while {$eco_round < $eco_hold_rounds && [sta::worst_slack -min] < $eco_hold_margin_ps} {
     puts "ECO round [expr {$eco_round + 1}]: worst hold [format %.2f [sta::worst_slack -min]] ps on sign-off's extraction"
     eco_round {
-        unset_dont_use $hold_cells
+        set_dont_use $hold_barred
         repair_timing -hold -hold_margin $eco_hold_margin_ps {*}$hold_repair_options
-        set_dont_use $hold_cells
+        unset_dont_use $hold_barred
     }
 }
 puts "ECO: $eco_round rounds, worst hold [format %.2f [sta::worst_slack -min]] ps, worst setup [format %.2f [sta::worst_slack -max]] ps on sign-off's extraction"

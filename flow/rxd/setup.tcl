@@ -77,9 +77,12 @@ set slvt_cells   [dict keys [dict filter $kit_cells key {*_ASAP7_75t_SL}]]
 set synth_dont_use  [lsort -unique [concat $physical_only $sub_unit $no_scan_twin $scan_cells]]
 set layout_dont_use [lsort -unique [concat $sub_unit $no_scan_twin]]
 
-# The kit's delay cells, for hold repair alone. The smallest takes 80% of
-# the area of BUFx2 and gives more delay.
-set hold_cells   [dict keys [dict filter $kit_cells key {HB*_ASAP7_75t_R}]]
+# Hold repair inserts BUFx2 in RVT, the slowest buffer of unit drive or
+# more, and no other buffer. The kit's delay cells, HB1xp67 to HB4xp67,
+# are sub-unit drives and stay barred with the rest.
+set hold_cells   {BUFx2_ASAP7_75t_R}
+set buffer_cells [dict keys [dict filter $kit_cells key {BUF*}]]
+set hold_barred  [lmap name $buffer_cells { expr {$name in [concat $hold_cells $layout_dont_use] ? [continue] : $name} }]
 
 # SLVT cells stay at most a quarter of all cells, which make slvt checks.
 set slvt_cap_pct 25
@@ -123,8 +126,8 @@ set spare_cells {
     nor2_1  NOR2x1_ASAP7_75t_R
     inv_0   INVx1_ASAP7_75t_R
     inv_1   INVx1_ASAP7_75t_R
-    buf     BUFx2_ASAP7_75t_R
-    delay   HB1xp67_ASAP7_75t_R
+    buf_0   BUFx2_ASAP7_75t_R
+    buf_1   BUFx2_ASAP7_75t_R
     flop    SDFHx1_ASAP7_75t_R
 }
 
