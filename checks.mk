@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : four-state, scan shift and Vt mix checks
+# checks.mk : four-state, scan shift, Vt mix and drive strength checks
 # ----------------------------------------------------------------------------
 
 BLOCK     ?= rxd
@@ -22,12 +22,12 @@ ROUTED_LAYOUTS := $(BUILD)/final/$(BLOCK).v $(BUILD)/final/$(BLOCK).def $(BUILD)
                   $(BUILD)/route/$(BLOCK).v $(BUILD)/route/route.def
 FINAL_LAYOUT   ?= $(if $(wildcard $(ROUTED_LAYOUTS)),$(shell ls -t $(wildcard $(ROUTED_LAYOUTS)) | head -1),$(BUILD)/route/route.def)
 
-.PHONY: checks four-state four-state-bad scan-shift scan-shift-bad slvt slvt-bad
+.PHONY: checks four-state four-state-bad scan-shift scan-shift-bad slvt slvt-bad drives drives-bad
 
 # Every check and bad case runs, whatever the others give
 checks:
 	@status=0; \
-	for target in four-state four-state-bad scan-shift scan-shift-bad slvt slvt-bad; do \
+	for target in four-state four-state-bad scan-shift scan-shift-bad slvt slvt-bad drives drives-bad; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -154,6 +154,23 @@ slvt-bad:
 	    echo "PASS slvt-bad: the check failed on tests/cases/slvt_bad.def, $$(grep -o '[0-9]* of [0-9]* cells SLVT ([0-9.]*%' $(CHECKS)/slvt_bad.log))"; \
 	else \
 	    echo "FAIL slvt-bad: the check failed for another reason, see $(CHECKS)/slvt_bad.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Drive strength of the final layout
+# ----------------------------------------------------------------------------
+
+drives:
+	@timeout $(CHECK_TIME_S) tclsh scripts/drive_strength.tcl $(FINAL_LAYOUT)
+
+drives-bad:
+	@mkdir -p $(CHECKS)
+	@if timeout $(CHECK_TIME_S) tclsh scripts/drive_strength.tcl tests/cases/drives_bad.def > $(CHECKS)/drives_bad.log 2>&1; then \
+	    echo "FAIL drives-bad: the check passed tests/cases/drives_bad.def"; exit 1; \
+	elif grep -q "^FAIL drives: 1 sub-unit drive cells" $(CHECKS)/drives_bad.log; then \
+	    echo "PASS drives-bad: the check failed on tests/cases/drives_bad.def, $$(grep -o 'HB1xp67_ASAP7_75t_R 1' $(CHECKS)/drives_bad.log)"; \
+	else \
+	    echo "FAIL drives-bad: the check failed for another reason, see $(CHECKS)/drives_bad.log"; exit 1; \
 	fi
 
 FORCE:
