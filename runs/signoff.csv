@@ -26,21 +26,21 @@ rxd_1200,bench_latency_cycles,12
 rxd_1200,bench_pipes,3
 rxd_1200,bench_workload_end_ns,42261
 rxd_1200,bench_workload_start_ns,38919
-rxd_1200,cell_area_um2,17770.3
+rxd_1200,cell_area_um2,18044.1
 rxd_1200,core_area_um2,91149
 rxd_1200,core_aspect,1.6
 rxd_1200,die_area_um2,93848.5
 rxd_1200,excepted_endpoints,316
 rxd_1200,exceptions,14
-rxd_1200,hold_slack_ns,0.001013
+rxd_1200,hold_slack_ns,0.001149
 rxd_1200,max_delays_ns,0.833
 rxd_1200,period_ns,0.833
-rxd_1200,power_mw,227.635
-rxd_1200,setup_slack_ns,0.051049
-rxd_1200,synth_cells,91922
+rxd_1200,power_mw,228.097
+rxd_1200,setup_slack_ns,0.029699
+rxd_1200,synth_cells,92592
 rxd_1200,throughput_ratio,1.0002
-rxd_1200,timed_endpoints,103834
-rxd_1200,wire_length_um,1.57233e+06
+rxd_1200,timed_endpoints,103846
+rxd_1200,wire_length_um,1.62309e+06
 rxd_1v2,base_cells_changed,0
 rxd_1v2,bench_cycles,51268
 rxd_1v2,bench_headers_per_kcycle,1667
