@@ -317,14 +317,14 @@ G5    medium    The ECO's second hold round timed the         Every hold round t
                 write-data ends under its 2 ps margin at      ends still lie under 2 ps at sign-off,      ps at sign-off (FF); 7
                 sign-off (E3).                                which the ECO read at 2.08 ps or more:      ends listed in R49,
                                                               the gap is between the two timers.          section 5
-G6    low       Without copied gates the ECO adds 1,587       Kept for 1.3: 1,924 hold cells in all,      R48, R49, R50; listed
-                hold cells, 1,533 of all hold cells at        within 3,500. Cause: the removed hook
-                macro pins, against 83 with copies (R46).     also set the tree builder's latency
-                                                              option, so the SRAM clock pins lost the
-                                                              lead of the earlier releases. Restored
-                                                              alone, 811 hold cells (218 at macro
-                                                              pins) but 36 um2 more area; that trial
-                                                              was not signed off.
+G6    low       Without copied gates the ECO adds 1,587       Cause: the removed hook also set the        R48 to R50; R53, R54:
+                hold cells, 1,533 of all hold cells at        tree builder's latency option, so the       1,629 hold cells, 450
+                macro pins, against 83 with copies (R46).     SRAM clock pins lost their lead. The        at macro pins; tree of
+                                                              hook gives the option again from 1.4,       3,762 buffers
+                                                              with hold cells of unit drive, which
+                                                              without the lead took 4,744 cells. The
+                                                              tree then grew to 3,762 buffers in 9 to
+                                                              14 levels, cause not found.
 G7    low       The sign-off records of R36 and R39 gave no   ``make worst-paths`` times sign-off's       R51
                 worst paths.                                  layout and extraction one corner to a
                                                               session, with its libraries and

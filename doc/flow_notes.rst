@@ -304,8 +304,8 @@ lists the ends under a margin at sign-off.
 ------------------------------------
 
 Three settings of release 1.2 were changed at their cause for the
-1,200 MHz layout (R45). The layer values and the hold rounds hold in R49;
-the port buffers do not all hold (R51):
+1,200 MHz layout (R45). The layer values and the hold rounds hold in R54;
+the port buffers do not all hold:
 
 - Port buffers. Placement inserts a buffer at every data port. The net
   between a port and its own buffer is kept from every later repair
@@ -313,10 +313,11 @@ the port buffers do not all hold (R51):
   puts another buffer ahead of it. In the 1.2 base a global-route repair
   had replaced ``upd_data[49]``'s buffer by one 90 um inside the core,
   whose wire the views and sign-off model apart (design review, E8, E9).
-  In R51 all 645 outputs and 376 inputs keep their buffer, but the
-  placement stage's timing repair replaced the buffer cell of 36 inputs
-  by a repair buffer 3.5 to 146 um from the pin: keeping the net does not
-  keep its buffer. The next layout must keep the cell too.
+  In R54 all 645 outputs and 380 of the 412 inputs keep their buffer,
+  but the placement stage's timing repair replaced the buffer cell of 32
+  inputs by a repair buffer 10 to 149 um from the pin: keeping the net
+  does not keep its buffer. The cell must be kept too, which the flow does
+  not yet do.
 - Layer values. ``make fit-rc`` extracts the detailed route with
   ``flow/lib/extract.tcl`` as sign-off does and fits each layer's R and C
   by least squares against every net's routed length on each layer and its
@@ -376,7 +377,7 @@ Scan pins        floorplan  each core chain's input and output under the west an
 Power grid       floorplan  M5 straps of the two rails alternating (R14), M7 pairs at 5.4 um, V6 and V8 cut pitches
 Upper straps     floorplan  three 2 um M8 and M9 straps a rail in 50 um, clear of the other rail's pads (R25)
 Clock trunk      clock      two BUFx12 from the core_clk pin up that channel to mid-spine, where the tree is rooted
-SRAM clock lead  clock      SRAM clock pins built 40 ps ahead of the registers (R11); planned but not built in release 1.3 (R51)
+SRAM clock lead  clock      SRAM clock pins built 40 ps ahead of the registers (R11); 34.2 ps at SS in R54, none in release 1.3
 ECO              eco        one round of setup and then hold repair
 Spare cells      setup      ten cells a group on a 38 um lattice, every logic cell within 27 um of a centre
 Chains           setup      15 core_clk chains and one ring_clk chain

@@ -48,7 +48,7 @@ Clock and reset generation         south   ``core_clk``, ``ring_clk``, ``core_rs
 
 Pins stand on the die edge, 0.4 um deep, with the layers below. Positions
 run along the edge from the south-west corner, in um, and are those of the
-layout of run R33, unchanged since R19: the 1,221 pins of release 1.3 (R51)
+layout of run R33, unchanged since R19: the 1,221 pins of release 1.4 (R54)
 stand where those of the 1.2 base stand, layer and shape included. Bits
 run upward with the position.
 
@@ -94,11 +94,11 @@ from this figure and not from the views (run R24).
 5 Clocks
 ========
 
-``core_clk`` runs at 1,200 MHz (833 ps) in release 1.3, and ``ring_clk``
+``core_clk`` runs at 1,200 MHz (833 ps) from release 1.3 on, and ``ring_clk``
 at 125 MHz (8 ns), both at SS, 0.63 V, 100 C; the clock uncertainty is
 27 ps for setup and 8 ps for hold. The table gives the insertion delay
 from each clock pin to the block's registers and the skew among them, on
-the routed layout of run R51 at each corner, timed as ``make
+the routed layout of run R54 at each corner, timed as ``make
 clock-figures`` does on sign-off's extraction, from the Ljutomer-RXD
 Specification, section 5.2. A top balances its own registers that exchange
 data with the block against these insertion delays.
@@ -107,16 +107,16 @@ data with the block against these insertion delays.
 Clock      Corner  Insertion delay (ps)  Mean (ps)     Skew (ps)  Port registers,
                                                                   largest offset
 =========  ======  ====================  ============  =========  =================
-core_clk   SS      364.8 to 397.9        378.1         33.1       9.5 ps
-core_clk   FF      218.8 to 247.7        228.9         29.0       9.1 ps
-ring_clk   SS      129.3 to 132.9        130.2         3.6        1.9 ps
-ring_clk   FF      72.8 to 76.5          74.2          3.7        1.4 ps
+core_clk   SS      447.0 to 476.3        463.9         29.2       16.8 ps
+core_clk   FF      267.1 to 295.6        280.4         28.5       12.0 ps
+ring_clk   SS      161.8 to 166.9        163.6         5.0        2.5 ps
+ring_clk   FF      90.1 to 93.4          92.0          3.3        1.9 ps
 =========  ======  ====================  ============  =========  =================
 
-The SRAM clock pins are clocked with the registers in release 1.3, at a
-mean of 382.1 ps at SS and 233.4 ps at FF, and not 40 ps ahead of them as
-in releases 1.0 to 1.2. Clock gates branch off earlier, from 216.9 ps at
-SS.
+The SRAM clock pins are clocked ahead of the registers, at a mean of
+429.7 ps at SS (34.2 ps ahead) and 260.6 ps at FF (19.8 ps ahead), for a
+planned lead of 40 ps at SS. Clock gates branch off earlier, from 237.4 ps
+at SS.
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. The only
 crossings are the ring handshake, the core's reset and sweep state, and the
@@ -185,18 +185,20 @@ of its own wires on M1 to M9 except to reach its pins and the M9 straps.
   clock-to-output arcs nominal. A top must derate the block instance by 5%
   on cell delays and must not derate its checks (run R24).
 - The reset inputs' bound is not in the views (section 4).
-- On the layout of release 1.3 (run R51) the views compare with sign-off
-  within 5 ps at every port but the two resets and six inputs:
-  ``hdr1_data[51]``, ``upd_data[22]``, ``upd_data[65]``, ``upd_data[71]``,
-  ``upd_data[75]`` and ``cpl_ready``. These drive a repair buffer up to
-  146 um inside the core, not a buffer at their pin, and the views lump
-  that wire into the pin. The largest differences are 11.2 ps more input
-  hold in the view at ``hdr1_data[51]`` (SS), 9.2 ps more at
-  ``upd_data[71]`` (FF), 12.5 ps less input setup at ``hdr1_data[51]``
-  (SS) and 6.0 ps less input hold at ``cpl_ready`` (SS). A top must take
-  12 ps off the hold slack that the views give at these six ports, or time
-  them from the block's netlist and SPEF. Outputs agree within 1.1 ps. The
-  shift mode and the typical corner were not compared.
+- On the layout of release 1.4 (run R54) the views compare with sign-off
+  within 5 ps at every port but the two resets and five inputs:
+  ``hdr1_data[59]``, ``hdr1_data[60]``, ``hdr1_data[63]``,
+  ``hdr1_data[72]`` and ``cpl_ready``. The four header bits are among 32
+  inputs that drive a repair buffer 10 to 149 um inside the core, not a
+  buffer at their pin, and the views lump that wire into the pin; the
+  cause at ``cpl_ready``, whose buffer stands at its pin, was not traced.
+  The largest differences are 14.4 ps less input setup and 12.7 ps more
+  input hold in the view at ``hdr1_data[63]`` (SS), 9.1 ps more input hold
+  at ``hdr1_data[72]`` (FF) and 5.7 ps less input hold at ``cpl_ready``
+  (SS). A top must take 13 ps off the hold slack that the views give at
+  these five ports, or time them from the block's netlist and SPEF.
+  Outputs agree within 1.1 ps. The shift mode and the typical corner were
+  not compared.
 - On the layout of release 1.2 (run R39) the views compared with sign-off
   within 5 ps at every port but the two resets and ``upd_data[49]``
   (10.6 ps), whose first buffer a repair had moved 90 um into the core.
@@ -216,7 +218,7 @@ Release 1.2 adds the uncorrectable-error alarm in bit 1 of ``ECC_ALARM``
 table compares what software sees in the register.
 
 ====  ============================  =============================================
-Bit   Release 1.1                   Releases 1.2 and 1.3
+Bit   Release 1.1                   Releases 1.2 to 1.4
 ====  ============================  =============================================
 0     correctable-error alarm       unchanged
 1     reads 0, writes ignored       uncorrectable-error alarm, set when
@@ -238,8 +240,8 @@ cycle of an error, stand in the Interface, section 10.4.
 From release 1.2 on, the layout holds 83 groups of spare cells for later
 changes of function in metal alone. Each group stands in one row, its
 cells side by side, and is placed fixed before the logic. In the
-1,200 MHz layout every logic cell lies within 24.3 um of a group centre,
-95% of them within 20.0 um, and the median is 13.0 um (run R49); no spare
+1,200 MHz layout every logic cell lies within 24.2 um of a group centre,
+95% of them within 20.1 um, and the median is 13.0 um (run R54); no spare
 cell is used. The groups and their centres are listed in the Spare Cell
 Groups document, which ``make spares SPARE_LIST=doc/spare_groups.rst``
 writes from the final layout.
@@ -262,7 +264,7 @@ flop        SDFHx1_ASAP7_75t_R        D on ``spare_NNN_low``, clock on an ungate
 The flop has no reset, so a register built from it takes a synchronous
 reset from the gates. Its output QN drives the next scan input of its
 chain, and a change may load it further. The ring registers lie within
-16.5 um of a group (run R49), so no group stands in the ``ring_clk`` domain.
+13.5 um of a group (run R54), so no group stands in the ``ring_clk`` domain.
 
 Release 1.2 wrote its change as a patch file, one connection a line,
 applied by a patch stage on the routed base and held to the base by a

@@ -259,7 +259,7 @@ registers in the tree, so they arrive earlier by design.
 the ring node, in the same channel.
 
 The table gives the arrival of each clock at its sinks on the routed layout
-of run R51 (release 1.3), timed one corner at a time on the extraction that
+of run R54 (release 1.4), timed one corner at a time on the extraction that
 sign-off makes (``make clock-figures``). Skew is the spread from the
 earliest to the latest sink of a class. The port-register offset is the
 largest distance of a register on a port path from the mean arrival of all
@@ -269,22 +269,22 @@ registers of that clock, which sign-off holds within 5% of the period or
 =========  ======  ===============  =====  ============  =========  =========
 Clock      Corner  Sinks            Count  Range (ps)    Mean (ps)  Skew (ps)
 =========  ======  ===============  =====  ============  =========  =========
-core_clk   SS      registers        23848  364.8-397.9   378.1      33.1
-core_clk   SS      SRAM clock pins  34     374.2-387.8   382.1      13.6
-core_clk   SS      clock gates      145    216.9-350.7   292.7      133.8
-core_clk   SS      port registers   958    369.3-387.6   376.7      18.2
-core_clk   FF      registers        23848  218.8-247.7   228.9      29.0
-core_clk   FF      SRAM clock pins  34     228.1-239.2   233.4      11.2
-core_clk   FF      port registers   958    221.0-238.0   228.8      17.0
-ring_clk   SS      registers        156    129.3-132.9   130.2      3.6
-ring_clk   SS      port registers   103    129.3-132.1   130.1      2.8
-ring_clk   FF      registers        156    72.8-76.5     74.2       3.7
-ring_clk   FF      port registers   103    72.8-74.8     73.5       2.0
+core_clk   SS      registers        23851  447.0-476.3   463.9      29.2
+core_clk   SS      SRAM clock pins  34     418.6-445.4   429.7      26.7
+core_clk   SS      clock gates      145    237.4-398.0   334.9      160.6
+core_clk   SS      port registers   960    447.0-472.0   460.5      25.0
+core_clk   FF      registers        23851  267.1-295.6   280.4      28.5
+core_clk   FF      SRAM clock pins  34     250.8-275.3   260.6      24.5
+core_clk   FF      port registers   960    268.4-285.9   278.6      17.5
+ring_clk   SS      registers        156    161.8-166.9   163.6      5.0
+ring_clk   SS      port registers   102    162.9-166.1   164.0      3.2
+ring_clk   FF      registers        156    90.1-93.4     92.0       3.3
+ring_clk   FF      port registers   102    90.1-93.4     91.9       3.3
 =========  ======  ===============  =====  ============  =========  =========
 
-The largest port-register offset is 9.5 ps at SS and 9.1 ps at FF for
-``core_clk``, and 1.9 ps and 1.4 ps for ``ring_clk``. The SRAM clock pins
-arrive 4.0 ps after the register mean at SS and 4.5 ps after it at FF,
+The largest port-register offset is 16.8 ps at SS and 12.0 ps at FF for
+``core_clk``, and 2.5 ps and 1.9 ps for ``ring_clk``. The SRAM clock pins
+arrive 34.2 ps before the register mean at SS and 19.8 ps before it at FF,
 where R33 had them 35.3 ps and 19.3 ps ahead.
 
 5.3 Crossings
