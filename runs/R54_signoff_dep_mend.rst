@@ -10,8 +10,8 @@ R54 Sign-off of the layout of release 1.4
 =====
 
 R54 is ``make`` on 8 threads on a clean checkout of ``e2ec4da`` with an
-empty build folder (08:10 to 08:19), then the whole sign-off run with no
-other layout run on the machine:
+empty build folder (08:10 to 08:19), then the whole sign-off run, alone
+on the machine for its first 20 minutes:
 
 .. code-block:: text
 

@@ -52,6 +52,14 @@ record, and R52 drew further DRC windows on R51's build. R50 is
 a trial of R49's flow with the tree builder's latency option restored,
 judged at the ECO and not signed off.
 
+R53 to R55 belong to release 1.4. R53 is two trial layouts of the 1.3
+RTL with hold cells of unit drive, without and with the SRAM clock lead,
+judged at the ECO; its row gives trial B, which the release took. R54
+signs off the layout of release 1.4 from a clean checkout with
+``--record``, and R55 is the ``--release`` run on a fresh build of the
+commit that holds R54's record. R56 rebuilt that commit on another
+machine, with the same layout, and drew further DRC windows on it.
+
 .. table:: Runs of the flow
 
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
@@ -110,4 +118,8 @@ judged at the ECO and not signed off.
    R50  3     ECO (trial)      +51.1     0         +2.1       --        --   17807  R50
    R51  3     release run      +51.0     0         +1.0       0         0    17770  R51
    R52  3     DRC windows      --        --        --         --        --   --     R52
+   R53  3     ECO (trials)     +35.0     0         +2.2       0         0    17750  R53
+   R54  3     full sign-off    +29.7     0         +1.1       0         0    18044  R54
+   R55  3     release run      +29.7     0         +1.1       0         0    18044  R55
+   R56  3     DRC windows      --        --        --         --        --   --     R56
    ===  ====  ===============  ========  ========  =========  ========  ===  =====  ========
