@@ -59,8 +59,8 @@ and one with the SRAM clock lead, judged at the ECO. The commits after
 `750c1df` change documents, records, the pending list and the layout
 picture, and bring release 1.2's patch files back outside the build; none
 changes the layout. The test command, `make ci`, passed all three of its
-steps on a clean checkout of `67fb38f` with an empty build folder and an
-empty `HOME` (20 minutes).
+steps on a clean checkout of `9f66479` with an empty build folder and an
+empty `HOME` (23 minutes), on R56's machine.
 
 ## Targets and results
 
