@@ -343,7 +343,7 @@ Both lanes, different qpns of one pipe, one cycle      Lane 0 as usual, lane 1 C
 Back-to-back headers of one qpn                        The later one sees the earlier one's effect,
                                                        as if they had been processed one at a time.
 Later header when the earlier one was deferred at      DEP, when the earlier one passed the pipe's
-stage 7 one cycle ahead                                checks. The transport resends both in order.
+stage 7 with a code above 8, one cycle ahead           checks. The transport resends both in order.
 Header one cycle behind a DEP header                   Decided by the other rules, on the context it
                                                        would see if neither header ahead of it had
                                                        been presented.

@@ -124,7 +124,8 @@ the headers were processed one at a time, except where DEP applies.
 - At stage 6, a live header of the same qpn in stage 7 (one cycle ahead) gives
   its new context directly. This is the only speculative source, because
   that header has not been decided yet. Its outcome is known at the next
-  decision, where DEP defers the later header if the earlier one failed.
+  decision, where DEP defers the later header if the earlier one passed the
+  pipe's checks and was deferred with a code above 8.
   When the stage-7 header's own context rests on the stage-8 header passing
   and the stage-8 header is not accepted, the stage-7 header is deferred
   DEP, and the stage-6 header takes the stage-8 header's outgoing context
